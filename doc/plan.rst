@@ -1,0 +1,510 @@
+Macerata-CUP specification
+==========================
+
+Macerata-CUP (cup_top) is the chroma stage of the broadcast format converter.
+It takes each field of an interlaced source, the previous field and the motion
+estimator's block vectors, and emits progressive 4:2:2 chroma for the output
+mixer at one chroma pair per clock. For every output row it forms two
+candidates: an intra-field candidate, interpolated vertically from four
+current-field chroma lines, and a compensated candidate, fetched bilinearly
+from the previous field at the block's vector. A detector flags blocks whose
+chroma is combed by an earlier progressive upsampler, and a luma-guided blend
+mixes the two candidates with a weight that follows a first-order recursion
+along the row.
+
+The block runs on IHP SG13G2 at 101.25 MHz (clk_video, 9.8765 ns). It holds
+its line stores in eight two-port 1024x32 macros
+(RM_IHPSG13_2P_1024x32_c2_bm_bist) and also carries the converter's 256-bit
+frame-store write bus across the die on clk_fab. Ports, streams, registers and
+resets are defined in the interface document; this document defines the
+function and the implementation plan. The limits are the specification's, kept
+in signoff/cup_top.limits.toml.
+
+Notation
+--------
+
+``W`` is pairs per row, ``N`` field lines per field, ``p`` the current field's
+parity and ``p' = 1 - p`` the previous field's. ``>>`` is a shift right of a
+non-negative value, ``>>>`` an arithmetic shift right (rounding towards minus
+infinity), ``floor`` rounds towards minus infinity, and ``clamp(v, a, b)``
+limits ``v`` to ``[a, b]``. Chroma components cb and cr are always processed
+alike; a formula written once applies to each. A "line" is a chroma line of a
+field, a "row" an output row of the progressive frame.
+
+Throughput and raster
+---------------------
+
+At 101.25 MHz a 1080p60 row lasts 1,500 clocks, so a field-line period of
+3,000 clocks holds the two rows that the block emits for it. A row of 960
+pairs takes 960 clocks at one pair per clock, which leaves 540 clocks per row
+for blanking and stalls. The block keeps no raster timer and follows its
+streams.
+
+Vertical interpolator (intra-field candidate)
+---------------------------------------------
+
+Current-field line ``k`` lies at frame row ``2k + p`` for 4:2:2 and at
+``4k + 0.5 + 2p`` for 4:2:0 (MPEG-2 interlaced siting). Row ``r`` therefore
+lies at line coordinate
+
+- 4:2:2: ``t = (r - p) / 2``, phase ``f`` in {0, 1/2};
+- 4:2:0: ``t = (r - 0.5 - 2p) / 4``, phase ``f`` in {1/8, 3/8, 5/8, 7/8}.
+
+With ``b = floor(t)`` and ``f = t - b``, the four taps are lines
+``b-1, b, b+1, b+2`` (tap 0 to tap 3), each limited to the field's lines, so
+above line 0 and below the last line the edge line repeats. The coefficients
+are a Catmull-Rom cubic rounded to sum 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase f
+     - tap 0
+     - tap 1
+     - tap 2
+     - tap 3
+   * - 0
+     - 0
+     - 64
+     - 0
+     - 0
+   * - 1/8
+     - -3
+     - 62
+     - 6
+     - -1
+   * - 3/8
+     - -5
+     - 47
+     - 25
+     - -3
+   * - 1/2
+     - -4
+     - 36
+     - 36
+     - -4
+   * - 5/8
+     - -3
+     - 25
+     - 47
+     - -5
+   * - 7/8
+     - -1
+     - 6
+     - 62
+     - -3
+
+The phase of row ``r`` follows from its parity and format:
+
+- 4:2:2: ``f = 0`` on own rows, ``f = 1/2`` on missing rows;
+- 4:2:0: ``f = (2q + 1) / 8`` with ``q = (r - 1 - 2p) mod 4``.
+
+The intra-field candidate is, for each component, with ``T0 .. T3`` the
+10-bit taps and ``c0 .. c3`` the coefficients::
+
+    i = clamp((c0*T0 + c1*T1 + c2*T2 + c3*T3 + 8) >>> 4, 0, 4095)
+
+which is 12 bits with two fraction bits.
+
+Window sequence
+~~~~~~~~~~~~~~~
+
+``b`` never grows by more than one from a row to the next. The block keeps
+the three upper taps of the window in the current chroma stores and takes the
+bottom tap (tap 3) from the cur beat. The stores act as a three-line shift
+register ``[S0, S1, S2]`` (tap 0, tap 1, tap 2). After each lead-in line, and
+after each row ``r`` with ``b(r+1) = b(r) + 1``, the line just received on cur
+is shifted in: ``S0 <- S1``, ``S1 <- S2``, ``S2 <- incoming``. That happens
+after row ``r`` when
+
+- 4:2:2: ``(r + 1) mod 2 = p`` (the next row is an own row);
+- 4:2:0: ``(r + 1) mod 4 = 1 + 2p``.
+
+No shift follows the last row of a field. Row 0 has ``b = 0`` (4:2:2 top),
+``b = -1`` (4:2:2 bottom, 4:2:0 top and bottom), so the stores must hold lines
+``b-1 .. b+1`` (limited) before row 0, and three lead-in lines fill them in
+every case:
+
+.. list-table:: Lead-in and first window
+   :header-rows: 1
+
+   * - format, parity
+     - row 0 b, f
+     - lead-in lines on cur
+     - prv lead-in lines
+   * - 4:2:2 top
+     - 0, 0
+     - 0, 0, 1
+     - 2: lines 0, 0
+   * - 4:2:2 bottom
+     - -1, 1/2
+     - 0, 0, 0
+     - 3: lines 0, 0, 1
+   * - 4:2:0 top
+     - -1, 7/8
+     - 0, 0, 0
+     - 2: lines 0, 0
+   * - 4:2:0 bottom
+     - -1, 3/8
+     - 0, 0, 0
+     - 3: lines 0, 0, 1
+
+The cur beat of row ``r`` carries line ``b(r) + 2`` limited to the last line,
+so a line is repeated on every row whose window ends on it: two rows for
+4:2:2 and four for 4:2:0. The block computes only from what it receives: the
+taps of row ``r`` are ``S0, S1, S2`` and the incoming beat, whatever lines
+the converter sent. The converter's line choice above (with the edge line
+repeated) makes them equal to the limited taps. The lead-in lines of 4:2:0
+and of a 4:2:2 bottom field are three copies of line 0 because lines ``-2``
+and ``-1`` are limited to line 0.
+
+Compensated fetch (previous-field candidate)
+--------------------------------------------
+
+Previous-field line ``j`` lies at frame row ``2j + p'`` (4:2:2) or
+``4j + 0.5 + 2p'`` (4:2:0). For pair ``x`` of row ``r`` and its block's
+vector ``(mv_x, mv_y)``, the compensated position is horizontal pair
+coordinate ``x + mv_x / 8`` (chroma pairs are co-sited with y0) and vertical
+frame row ``r + mv_y / 4``. In sixteenths of a previous-field line:
+
+- 4:2:2: ``T = 8r + 2*mv_y - 8p'``
+- 4:2:0: ``T = 4r + mv_y - 2 - 8p'``
+
+and ``j0 = T >>> 4``, ``fy = T mod 16``, ``j1 = j0`` when ``fy = 0`` and
+``j0 + 1`` otherwise. Horizontally ``ix = x + (mv_x >>> 3)``,
+``fx = mv_x mod 8``, ``a0 = clamp(ix, 0, W-1)`` and
+``a1 = clamp(ix + 1, 0, W-1)``. With ``P[j][a]`` the 10-bit stored chroma of
+line ``j`` at pair ``a``::
+
+    h0 = (8 - fx)*P[j0][a0] + fx*P[j0][a1]
+    h1 = (8 - fx)*P[j1][a0] + fx*P[j1][a1]
+    m  = ((16 - fy)*h0 + fy*h1 + 16) >> 5
+
+which is 12 bits with two fraction bits (at most 4092).
+
+A vector is in reach when ``-4 <= mv_y <= 4`` (one frame line either way).
+Out of reach, the compensated candidate is invalid for the block's eight pairs.
+
+Previous-field stores
+~~~~~~~~~~~~~~~~~~~~~
+
+The three previous chroma stores act as a shift register ``[Q0, Q1, Q2]``
+with Q2 the newest line, whose index is ``J``. The ``2 + p`` lead-in lines
+are lines ``-1, 0`` for a top field and ``-1, 0, 1`` for a bottom field, so
+``J = p`` after them. They arrive with the last ``2 + p`` cur lead-in lines,
+beat for beat. A row that takes a prv line writes
+it during the row into the store that holds ``J - 2``, and afterwards
+``J <- J + 1``. Line ``j`` is read from Q2, Q1 or Q0 for ``J - j`` equal to 0, 1
+or 2.
+
+Own rows take a prv line: every own row for 4:2:2, and for 4:2:0 the own row
+of each period ``n`` with ``n mod 2 = p``. For every vector in reach, the
+lines that a row needs are among ``J - 2 .. J``, and a row that takes a line
+never reads the store being written. Per period:
+
+.. list-table:: Previous-field lines needed (vectors in reach)
+   :header-rows: 1
+
+   * - case
+     - row
+     - J during row
+     - lines read
+     - line written
+   * - 4:2:2 top
+     - own 2n
+     - n
+     - n-1, n
+     - n+1
+   * - 4:2:2 top
+     - missing 2n+1
+     - n+1
+     - n-1 .. n+1
+     -
+   * - 4:2:2 bottom
+     - missing 2n
+     - n+1
+     - n-1 .. n+1
+     -
+   * - 4:2:2 bottom
+     - own 2n+1
+     - n+1
+     - n, n+1
+     - n+2
+   * - 4:2:0 top
+     - own 4m
+     - m
+     - m-1, m
+     - m+1
+   * - 4:2:0 top
+     - 4m+1 .. 4m+3
+     - m+1
+     - m-1 .. m+1
+     -
+   * - 4:2:0 bottom
+     - 4m .. 4m+2
+     - m+1
+     - m-1 .. m+1
+     -
+   * - 4:2:0 bottom
+     - own 4m+3
+     - m+1
+     - m, m+1
+     - m+2
+
+Line indices below 0 hold line 0 (the lead-in copies), and lines past the
+field's end repeat its last line on prv.
+
+Detector
+--------
+
+The detector works on blocks of 8 pairs (16 luma samples) of a missing row,
+with the two current-field lines around it, taps 1 and 2 (``B1``, ``B2``),
+against the row's compensated candidate ``m``. For block ``k`` (pairs
+``8k .. 8k+7``), summed over its pairs and both components::
+
+    RM = sum( abs(m - 2*(B1 + B2)) )          frame-wise residual
+    RF = sum( 2*abs(B1 - B2) )                field-wise residual
+    flag = valid && (RM > RF + THRESHOLD)
+
+``valid`` is the block's compensated validity. A flagged block counts in
+FLAGGED. The flag of block ``k`` is used for the pairs of block ``k`` in its
+own missing row and kept for block ``k`` of the next own row. The own rows
+before a field's first missing row (row 0 of a top field) use no flag. All
+flags clear at a field start.
+
+Blend
+-----
+
+Guide window
+~~~~~~~~~~~~
+
+For pair ``x`` of row ``r`` the guide window holds the luma of rows
+``r - G + 1 .. r`` at pairs ``x - 2 .. x + 1`` (limited to ``0 .. W-1``),
+both samples y0 and y1 of each pair, ``G = GUIDE_ROWS`` (3). Rows above row 0
+are left out. ``R`` is the largest minus the smallest sample in the window.
+Row ``r``'s own luma comes from its cur beats; rows ``r-1 .. r-G+1`` come from
+the luma stores.
+
+Target and weight
+~~~~~~~~~~~~~~~~~
+
+``g`` is the guide chroma, the current-field tap nearer to the row scaled to
+12 bits: ``4*T1`` for phases 0 to 1/2, ``4*T2`` above. For each pair::
+
+    fi = abs(i_cb - g_cb) + abs(i_cr - g_cr)
+    fm = abs(m_cb - g_cb) + abs(m_cr - g_cr)
+    tm = 128 - min(128, (motion * MOTION_WEIGHT) >> 6)
+    t  = 0                  if not valid or flag
+         tm >> 1            if fm > fi + 4*R
+         tm                 otherwise
+
+The weight ``w`` (0 to 128) starts at 0 on pair 0 of every row and follows,
+pair by pair::
+
+    w = clamp(w + ((t - w) >>> BLEND_SHIFT), 0, 128)     if valid
+    w = 0                                                 if not valid
+
+and each pair is mixed with the weight just computed::
+
+    out = (i*(128 - w) + m*w + 64) >> 7
+
+The subtract, shift, add and clamp form one register loop that closes in one
+clock. ``valid`` is false for every pair of a block whose vector is out of
+reach and for every pair of a field whose compensated candidate is disabled
+(interface document, Field start and stream alignment).
+
+Line stores
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros
+     - word
+     - port A
+     - port B
+   * - current chroma
+     - C0, C1, C2
+     - {cr, cb} in bits 19:0
+     - read at the pair (taps 0 to 2)
+     - write of the incoming line into S0's macro, at the address read two
+       clocks earlier, on rows followed by a shift and on lead-in lines
+   * - previous chroma
+     - P0, P1, P2
+     - {cr, cb} in bits 19:0
+     - compensated read at ``a0``
+     - compensated read at ``a1``, or write of the incoming line into Q0's
+       macro on rows that take one
+   * - luma
+     - L0 .. L(G-2)
+     - {motion, y1, y0} in bits 27:0
+     - read at the pair
+     - write of row ``r`` into the oldest, two clocks behind its read
+
+Each port's address, data and enables come straight from registers, and each
+DOUT bit goes straight into a register, with no logic between. No port reads
+and writes one address in one clock: a write trails the read of its address
+by two clocks on the other port, and a store being written is not read. MEN
+is low while a port is idle. Unused mask bits and every BIST input are tied
+off, and A_DLY and B_DLY are tied high.
+
+Pipeline and latency
+--------------------
+
+The video datapath is one pipeline in two parts. The front accepts one cur
+beat (with its vector at a block's first pair and its prv beat on rows that
+take one) per clock, reads the stores, and computes the intra and compensated
+candidates, the detector sums and the guide statistics. The back applies the
+flag, computes the target, runs the weight recursion and mixes. Between them a
+release buffer holds the pairs of a block until they are complete.
+
+A pair ``x`` of block ``k`` is released to the back once the front has
+finished pair ``min(max(x + 1, 8k + 7), W - 1)``, in order, one per clock. Its
+last input is then the cur beat of that pair (or its vector). Bubbles from
+input gaps flow through the pipeline with valid bits: a gap delays only the
+pairs that wait for the missing beat, and completed pairs still leave.
+
+With every stream offered and out_tready high, each pair leaves exactly
+``L = 19`` clocks after its cur beat was accepted (LATENCY in cup_pkg), so the
+converter delays its luma by the same 19 clocks. The count is eight clocks of
+front (input register, store address, store read, read register, two
+arithmetic stages, detector residual and block sum), seven clocks of waiting
+for the block's last pair, and four clocks of back (target, recursion, mix,
+output register). The time from a site's last input to its output is then 12
+clocks for the first pair of a block and 19 for the last pair of a row, within
+the limit of 20.
+
+A low out_tready holds the whole video pipeline with one enable. The output
+skid buffer has two entries and a registered ready, and each input stage is a
+registered-ready skid buffer of its own, so the input readies fall one clock
+after the pipeline holds. The blend weight holds during a hold.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - clk_video
+     - 9.8765 ns
+     - everything but the bus stages and the register file
+   * - clk_fab
+     - 7.5187 ns
+     - the 512 flops of the two bus stages
+   * - clk_reg
+     - 20 ns
+     - the register file and its side of both crossings
+
+The three clocks are asynchronous. Only these signals cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signal
+     - scheme
+   * - reg to video
+     - configuration request toggle
+     - two-flop synchroniser; the holding register is qualified by it
+   * - video to reg
+     - configuration answer toggle, status request toggle
+     - two-flop synchroniser; status holding is qualified by the request
+   * - reg to video
+     - status answer toggle
+     - two-flop synchroniser
+   * - video to reg
+     - video-domain up flag
+     - two-flop synchroniser
+
+Each reset asserts asynchronously and is released through a two-flop
+synchroniser of its own domain, which scan_mode bypasses. The minimum reset
+lengths and the effect of each reset alone are in the interface document.
+Clock gates (cup_clock_gate, sg13g2_slgcp_1) gate the register banks that
+load rarely: the video side's pending and active settings and both holding
+registers.
+
+Cell budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells (planned)
+   * - line-store control
+     - cup_linestore, cup_sram_2p (x8)
+     - 3,000
+   * - detector
+     - cup_detect
+     - 3,500
+   * - compensated fetch
+     - cup_mcfetch
+     - 5,000
+   * - vertical interpolator
+     - cup_vinterp
+     - 5,500
+   * - blend
+     - cup_blend
+     - 9,000
+   * - streams and output
+     - cup_stream_in, cup_skid
+     - 1,000
+   * - register port
+     - cup_regs
+     - 1,500
+   * - frame-store bus
+     - cup_fabric_pipe
+     - 1,100
+   * - glue
+     - cup_clock_gate, cup_sync, cup_reset_sync
+     - 500
+
+GUIDE_ROWS in cup_pkg (2 to 4) sets the guide window height and the number of
+luma stores (``G - 1``). It was set after the first synthesis to come nearest
+31,000 placed cells (Implementation record below).
+
+Floorplan
+---------
+
+The outline is 1.3 times taller than wide at 50% utilisation, counting cells
+and macros over the core. The macros sit in two columns of four, flush with
+the west and east core edges, with their pin edges facing the horizontal band
+that uses them. The upper band holds the current chroma stores and one luma
+store with the interpolator and detector, the lower band the previous chroma
+stores and the other luma store with the compensated fetch. The blend, the
+register file and the output buffer sit in the middle gap. The frame-store bus
+crosses in a central channel on Metal2 and Metal4, with its first stage at two
+thirds and its second at one third of the core height, so each of the three
+segments is about 900 um. Metal5 runs horizontally and carries the power
+grid, so the bus stays in the channel.
+
+Pins: cur at the upper band on the west, prv and vec at the lower band on the
+west, registers, clocks, resets and scan inputs at the middle gap on the west,
+out and scan_out at the middle gap on the east. fsw_in on the north and
+fsw_out on the south share x positions, bit 0 westmost.
+
+Power grid: Metal1 rails, horizontal Metal5 stripes over the whole core that
+also cross each macro's Metal4 supply pins, and vertical TopMetal1 stripes
+that are the block's supply pins. TopMetal2 stays empty.
+
+Clock plan
+~~~~~~~~~~
+
+Macro read data arrives 7.41 to 7.55 ns after the macro clock at the slow
+corner, and the macro inputs need up to 1.03 ns of hold. The macro clock pins
+are therefore taken from an upper level of the clk_video tree, 0.6 to 0.9 ns
+ahead of the registers beside them. The clk_fab trunk is built by script with
+wide repeater spacing so that its insertion delay stays under 2.7 ns.
+
+Engineering change for the rule revision
+----------------------------------------
+
+The frozen design is prepared for the rule revision that bans drive-1 flops
+and the delay cells: every flop has one free site beside it, sdfbbp_1 is
+never used, and macro input hold comes from the early macro clock rather than
+from delay cells.
