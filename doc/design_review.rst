@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, and a second reading added the cases from R10 on. Each row gives
+the failing case, its severity, the fix now in the specification (or the
+reason for none) and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``test=NAME``). A row whose cover is a flow stage not
+yet run is still open, and the runs table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The first rows of a field read stores that still hold the previous
+       field, and the bottom rows ask for lines past the field's end.
+     - high
+     - Three cur lead-in lines and ``2 + p`` prv lead-in lines fill the stores
+       before row 0 (plan, Window sequence and Previous-field stores); the
+       converter repeats the edge line below the last line; guide rows above
+       row 0 are left out.
+     - test=workload, test=format420 (stores hold another field's lines when
+       a field starts)
+   * - R2
+     - 4:2:0 loses a tap on three rows of every four, because three stores
+       cannot hold four lines when the bottom tap arrives on one row only.
+     - high
+     - cur carries the bottom-tap line on every row whose window ends on it,
+       and the line is shifted into the oldest store after the last of them.
+     - test=format420 (vertical impulse over every phase)
+   * - R3
+     - In a top field the flag of a block cannot be formed in the own row,
+       which comes first, because its frame-wise residual needs the missing
+       row's compensated candidate.
+     - medium
+     - Flags are formed in the missing row, used there once the block is
+       complete, and kept for the next own row; row 0 of a top field has no
+       flag.
+     - test=combed (both parities), test=workload (latency figure)
+   * - R4
+     - With no parity on the ports, a lone video reset or a dropped field
+       leaves the wrong parity and the vectors one row ahead for ever.
+     - high
+     - tuser carries parity and field start on cur and prv and field start on
+       vec; streams restart at a common field start after a reset; equal
+       parities set a sticky error.
+     - test=reset_video, test=malformed
+   * - R5
+     - A lone video reset after an even number of register writes leaves the
+       video side on reset defaults, because the request toggle and its copy
+       both read 0.
+     - medium
+     - The register side sees the video reset through a synchronised flag and
+       sends the settings once more when it ends.
+     - test=reset_video (two writes, then a lone video reset)
+   * - R6
+     - Macros clocked no earlier than their pin registers worsen the macro
+       input hold (up to 1.03 ns at the slow corner on about 340 pins) and the
+       1.2 ns read path.
+     - medium
+     - The macro clock pins are taken from an upper level of the clk_video
+       tree, 0.6 to 0.9 ns ahead of their pin registers.
+     - clock tree and routed timing of both corners (not run yet)
+   * - R7
+     - Delay cells on the macro inputs, replaced by up to five buffers each in
+       the rule-revision ECO, push the ECO's changed instances to 21 to 23%
+       before any repair, against the 25% limit.
+     - medium
+     - Fix R6, one free site beside every flop, setup margin for the higher
+       capacitance, no delay cell in the frozen design (DONT_USE in synthesis
+       and repair), and a delay-cell count in the flow's checks.
+     - floorplan check (delay cells), ECO run (not run yet)
+   * - R8
+     - The clk_fab insertion limit of 2.7 ns fails with repeaters every
+       100 um over the 2.2 mm to the bus flops.
+     - medium
+     - The clk_fab trunk is built by script with wide repeater spacing, its pin
+       at the middle of the west edge and the stages at one and two thirds of
+       the height.
+     - clock tree stage and the insertion-delay check (not run yet)
+   * - R9
+     - After a change of source format the previous field is sited in the old
+       format for a whole field.
+     - medium
+     - The first field after a format change has the compensated candidate
+       disabled.
+     - test=format_switch
+   * - R10
+     - A video reset during the lead-in lines drops cur and prv to the next
+       field while vec already stands at the current field's start, so every
+       later field takes the vectors of the field before.
+     - high
+     - A two-bit field number in tuser on all three streams; at a field start
+       the streams behind are discarded to their next field start until all
+       three numbers match.
+     - test=reset_video (reset during lead-in)
+   * - R11
+     - After a format change prv carries the old number of lines, so rows wait
+       for prv lines that never come, or take the next field's.
+     - high
+     - In a field with the compensated candidate disabled, prv is not waited
+       on and its beats are discarded up to its next field start.
+     - test=format_switch
+   * - R12
+     - The register port hangs on the second write when no video runs or the
+       video domain is held in reset, because writes waited for a field start.
+     - high
+     - Writes complete in the register file at once; a holding register and a
+       toggle carry the settings to pending registers on the video side, which
+       apply between fields.
+     - test=registers
+   * - R13
+     - A field that starts just after a lone video reset runs on the reset
+       defaults, because the reloaded settings arrive a few clocks later.
+     - medium
+     - After a video reset the input readies stay low until the settings have
+       arrived.
+     - test=reset_video (reset ending at a field start)
+   * - R14
+     - A fixed 18-clock latency cannot hold when cur pauses inside a detector
+       block: the result would depend on input timing, or completed pairs would
+       exceed 20 clocks and a field's last pairs would wait for the next
+       field.
+     - high
+     - Valid bits carry bubbles; a release buffer holds only pairs whose block
+       or guide window is incomplete; latency is counted from a site's last
+       input.
+     - test=stalls
+   * - R15
+     - An out-of-reach vector still mixes invalid compensated chroma, because
+       the recursion decays from the previous block's weight.
+     - high
+     - Pairs of an out-of-reach block use weight zero and the weight is
+       cleared, so the next block starts from zero.
+     - test=reach
+   * - R16
+     - The planned 18 clocks leave four clocks of back end after a block wait
+       of seven and an eight-clock front, one short.
+     - low
+     - The gapless latency is 19 clocks; the last pair of a row then has 19
+       clocks from its last input, within 20.
+     - test=workload (latency figure)

@@ -1,0 +1,371 @@
+module cup_regs
+  import cup_pkg::*;
+(
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  // address bits 1:0 and unused write bits are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk_video,
+  input  logic        rst_video_n,
+  input  logic        scan_mode,
+  output logic        config_valid,
+  output logic        config_enable,
+  output logic        config_format,
+  output logic [9:0]  config_pairs,
+  output logic [9:0]  config_lines,
+  output logic [15:0] config_threshold,
+  output logic [2:0]  config_blend_shift,
+  output logic [7:0]  config_motion_weight,
+  input  logic [4:0]  status_set,
+  input  logic        flag_pulse,
+  input  logic        field_pulse
+);
+
+  typedef struct packed {
+    logic        enable;
+    logic        format;
+    logic [9:0]  pairs;
+    logic [9:0]  lines;
+    logic [15:0] threshold;
+    logic [2:0]  blend_shift;
+    logic [7:0]  motion_weight;
+  } settings_t;
+
+  typedef struct packed {
+    logic [STATUS_BITS-1:0] sticky;
+    logic [31:0]            flagged;
+    logic [31:0]            fields;
+  } status_t;
+
+  localparam settings_t RESET_SETTINGS = {
+    RESET_CONTROL[0],
+    RESET_CONTROL[1],
+    RESET_GEOMETRY[9:0],
+    RESET_GEOMETRY[25:16],
+    RESET_THRESHOLD[15:0],
+    RESET_BLEND[2:0],
+    RESET_BLEND[15:8]
+  };
+
+  // crossing toggles and flags
+
+  logic config_answer;
+  logic video_up;
+  logic status_answer;
+
+  // register file
+
+  settings_t file;
+  logic      access;
+  logic      write;
+  logic      write_file;
+  logic      write_clear;
+
+  assign access = reg_req & ~reg_ack;
+  assign write = access & reg_we;
+
+  always_comb begin
+    write_file = 1'b0;
+    write_clear = 1'b0;
+    if (write) begin
+      case (reg_addr[7:2])
+        ADDR_CONTROL[7:2]: begin
+          write_file = 1'b1;
+          write_clear = reg_wdata[8];
+        end
+        ADDR_GEOMETRY[7:2],
+        ADDR_THRESHOLD[7:2],
+        ADDR_BLEND[7:2]: write_file = 1'b1;
+        default: write_file = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      file <= RESET_SETTINGS;
+    end else if (write) begin
+      case (reg_addr[7:2])
+        ADDR_CONTROL[7:2]: begin
+          file.enable <= reg_wdata[0];
+          file.format <= reg_wdata[1];
+        end
+        ADDR_GEOMETRY[7:2]: begin
+          file.pairs <= reg_wdata[9:0];
+          file.lines <= reg_wdata[25:16];
+        end
+        ADDR_THRESHOLD[7:2]: begin
+          file.threshold <= reg_wdata[15:0];
+        end
+        ADDR_BLEND[7:2]: begin
+          file.blend_shift <= reg_wdata[2:0];
+          file.motion_weight <= reg_wdata[15:8];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // read port
+
+  status_t     status_copy;
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    case (reg_addr[7:2])
+      ADDR_CONTROL[7:2]: begin
+        read_data[0] = file.enable;
+        read_data[1] = file.format;
+      end
+      ADDR_GEOMETRY[7:2]: begin
+        read_data[9:0] = file.pairs;
+        read_data[25:16] = file.lines;
+      end
+      ADDR_THRESHOLD[7:2]: begin
+        read_data[15:0] = file.threshold;
+      end
+      ADDR_BLEND[7:2]: begin
+        read_data[2:0] = file.blend_shift;
+        read_data[15:8] = file.motion_weight;
+      end
+      ADDR_STATUS[7:2]: begin
+        read_data[STATUS_BITS-1:0] = status_copy.sticky;
+      end
+      ADDR_FLAGGED[7:2]: begin
+        read_data = status_copy.flagged;
+      end
+      ADDR_FIELDS[7:2]: begin
+        read_data = status_copy.fields;
+      end
+      ADDR_IDENTITY[7:2]: begin
+        read_data = IDENTITY;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= access;
+      reg_rdata <= (access & ~reg_we) ? read_data : '0;
+    end
+  end
+
+  // configuration request, register side
+
+  logic      config_request;
+  logic      config_answer_sync;
+  logic      video_up_sync;
+  logic      config_dirty;
+  logic      clear_pending;
+  logic      config_send;
+  logic      hold_clk;
+  settings_t config_hold;
+  logic      config_hold_clear;
+
+  cup_sync sync_config_answer (
+    .clk(clk_reg),
+    .rst_n(rst_reg_n),
+    .d(config_answer),
+    .q(config_answer_sync)
+  );
+
+  cup_sync sync_video_up (
+    .clk(clk_reg),
+    .rst_n(rst_reg_n),
+    .d(video_up),
+    .q(video_up_sync)
+  );
+
+  assign config_send = config_dirty & (config_answer_sync == config_request);
+
+  // a video reset loses the pending settings, so the file counts as changed
+  // until the video side is seen up again
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      config_dirty <= 1'b1;
+      clear_pending <= 1'b0;
+      config_request <= 1'b0;
+    end else begin
+      config_dirty <= write_file | ~video_up_sync | (config_dirty & ~config_send);
+      clear_pending <= write_clear | (clear_pending & ~config_send);
+      if (config_send) begin
+        config_request <= ~config_request;
+      end
+    end
+  end
+
+  cup_clock_gate gate_config_hold (
+    .clk(clk_reg),
+    .enable(config_send),
+    .test_enable(scan_mode),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      config_hold <= RESET_SETTINGS;
+      config_hold_clear <= 1'b0;
+    end else begin
+      config_hold <= file;
+      config_hold_clear <= clear_pending;
+    end
+  end
+
+  // configuration take, video side
+
+  logic      config_request_sync;
+  logic      config_take;
+  logic      pending_clk;
+  settings_t pending;
+
+  cup_sync sync_config_request (
+    .clk(clk_video),
+    .rst_n(rst_video_n),
+    .d(config_request),
+    .q(config_request_sync)
+  );
+
+  assign config_take = config_request_sync ^ config_answer;
+
+  always_ff @(posedge clk_video or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      video_up <= 1'b0;
+      config_answer <= 1'b0;
+      config_valid <= 1'b0;
+    end else begin
+      video_up <= 1'b1;
+      config_answer <= config_request_sync;
+      config_valid <= config_valid | config_take;
+    end
+  end
+
+  cup_clock_gate gate_pending (
+    .clk(clk_video),
+    .enable(config_take),
+    .test_enable(scan_mode),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      pending <= RESET_SETTINGS;
+    end else begin
+      pending <= config_hold;
+    end
+  end
+
+  assign config_enable = pending.enable;
+  assign config_format = pending.format;
+  assign config_pairs = pending.pairs;
+  assign config_lines = pending.lines;
+  assign config_threshold = pending.threshold;
+  assign config_blend_shift = pending.blend_shift;
+  assign config_motion_weight = pending.motion_weight;
+
+  // status and counters, video side
+
+  status_t status;
+  logic    status_clear;
+
+  assign status_clear = config_take & config_hold_clear;
+
+  always_ff @(posedge clk_video or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      status <= '0;
+    end else begin
+      status.sticky <= (status_clear ? '0 : status.sticky) | status_set;
+      status.flagged <= (status_clear ? '0 : status.flagged) + {31'd0, flag_pulse};
+      status.fields <= (status_clear ? '0 : status.fields) + {31'd0, field_pulse};
+    end
+  end
+
+  // status request, video side
+
+  logic    status_request;
+  logic    status_answer_sync;
+  logic    status_send;
+  logic    status_hold_clk;
+  status_t status_hold;
+  logic    status_hold_up;
+
+  cup_sync sync_status_answer (
+    .clk(clk_video),
+    .rst_n(rst_video_n),
+    .d(status_answer),
+    .q(status_answer_sync)
+  );
+
+  assign status_send = status_answer_sync == status_request;
+
+  always_ff @(posedge clk_video or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      status_request <= 1'b0;
+    end else if (status_send) begin
+      status_request <= ~status_request;
+    end
+  end
+
+  cup_clock_gate gate_status_hold (
+    .clk(clk_video),
+    .enable(status_send),
+    .test_enable(scan_mode),
+    .gated_clk(status_hold_clk)
+  );
+
+  // the up bit clears with the rest of the holding register on a video reset,
+  // so the register side can skip the reset contents and keep its last copy
+  always_ff @(posedge status_hold_clk or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      status_hold <= '0;
+      status_hold_up <= 1'b0;
+    end else begin
+      status_hold <= status;
+      status_hold_up <= 1'b1;
+    end
+  end
+
+  // status take, register side
+
+  logic status_request_sync;
+  logic status_take;
+
+  cup_sync sync_status_request (
+    .clk(clk_reg),
+    .rst_n(rst_reg_n),
+    .d(status_request),
+    .q(status_request_sync)
+  );
+
+  assign status_take = status_request_sync ^ status_answer;
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      status_answer <= 1'b0;
+    end else begin
+      status_answer <= status_request_sync;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      status_copy <= '0;
+    end else if (status_take & status_hold_up) begin
+      status_copy <= status_hold;
+    end
+  end
+
+endmodule
