@@ -200,8 +200,13 @@ module cup_blend
       target_weight <= target;
       target_shift <= blend_shift;
       target_intra <= mix_intra;
-      target_step[0] <= 13'(mix_comp[11:0]) - 13'(mix_intra[11:0]);
-      target_step[1] <= 13'(mix_comp[23:12]) - 13'(mix_intra[23:12]);
+      // an invalid candidate comes from unwritten store words: keep it out of the product
+      if (mix_comp_valid) begin
+        target_step[0] <= 13'(mix_comp[11:0]) - 13'(mix_intra[11:0]);
+        target_step[1] <= 13'(mix_comp[23:12]) - 13'(mix_intra[23:12]);
+      end else begin
+        target_step <= '0;
+      end
     end
   end
 
