@@ -1,0 +1,59 @@
+include = "signoff/cup_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cup_top/1_synth.v"
+odb = "build/cup_top/final/cup_top.odb"
+gds = "build/cup_top/final/cup_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cup_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cup_top.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.config_request*", "regs.status_answer*"]
+reason = "configuration request and status answer toggles, clk_reg to clk_video, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.config_answer*", "regs.status_request*", "regs.video_up*"]
+reason = "configuration answer and status request toggles and the video-domain up flag, clk_video to clk_reg, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.config_hold*"]
+reason = "configuration holding register, still while its request is in flight; the video side loads it through a clock gate enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.status_hold*"]
+reason = "status holding register, still while its request is in flight; the register side loads it when the synchronised request changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_video_n", "rst_fab_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by a two-flop synchroniser of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_video_n", "rst_fab_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so the tester drives every flop's reset from its port and holds it while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into nine chains at layout; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and no register field lies above bit 25 of the write data"
