@@ -28,6 +28,10 @@ module cup_field_ctrl
   output logic prv_pop,
   output logic vec_pop,
   output logic stream_allow,
+  output logic closing,
+  output logic [1:0] cur_left,
+  output logic [1:0] prv_left,
+  output logic [1:0] vec_left,
 
   input  logic pair_done,
 
@@ -222,7 +226,48 @@ module cup_field_ctrl
   assign cur_pop = take || cur_discard;
   assign vec_pop = take_vector || vec_discard;
   assign prv_pop = take_prv || prv_discard || prv_skip;
-  assign stream_allow = config_valid && (field_active || config_enable);
+  assign stream_allow = adv && config_valid && (field_active || config_enable);
+
+  // beats that the running field still takes, counted up to three, so that with
+  // enable low each input closes once its own part of the field is past the port
+  logic [10:0] pairs_left;
+  logic [10:0] rows_after;
+  logic [10:0] prv_last_row;
+  logic [10:0] row_vectors;
+  logic [1:0] later_rows;
+  logic [1:0] row_blocks;
+  logic [3:0] later_vectors;
+
+  function automatic logic [1:0] up_to_three(input logic [10:0] count);
+    return count > 11'd3 ? 2'd3 : count[1:0];
+  endfunction
+
+  assign closing = field_active && !config_enable;
+  assign pairs_left = {1'b0, last_pair} - {1'b0, pair} + 11'd1;
+  assign rows_after = last_row - row;
+  assign cur_left = fill || !row_final ? 2'd3 : up_to_three(pairs_left);
+
+  // the last row that takes a prv line
+  assign prv_last_row = parity ? last_row : last_row - (format ? 11'd3 : 11'd1);
+
+  always_comb begin
+    if (!comp_enabled) begin
+      prv_left = prv_drop ? 2'd3 : 2'd0;
+    end else if (fill || row < prv_last_row) begin
+      prv_left = 2'd3;
+    end else if (row == prv_last_row) begin
+      prv_left = up_to_three(pairs_left);
+    end else begin
+      prv_left = 2'd0;
+    end
+  end
+
+  // narrow rows hold fewer than three vectors, so the rows below count too
+  assign row_vectors = {4'd0, last_pair[9:3]} - {4'd0, pair[9:3]} + {10'd0, pair[2:0] == 3'd0};
+  assign later_rows = up_to_three(rows_after);
+  assign row_blocks = up_to_three({4'd0, last_pair[9:3]} + 11'd1);
+  assign later_vectors = {2'd0, later_rows} * {2'd0, row_blocks};
+  assign vec_left = fill ? 2'd3 : up_to_three(row_vectors + {7'd0, later_vectors});
 
   // framing by count
   logic cur_error;

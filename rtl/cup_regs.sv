@@ -190,7 +190,7 @@ module cup_regs
     .q(video_up_sync)
   );
 
-  assign config_send = config_dirty & (config_answer_sync == config_request);
+  assign config_send = config_dirty & video_up_sync & (config_answer_sync == config_request);
 
   // a video reset loses the pending settings, so the file counts as changed
   // until the video side is seen up again
@@ -202,7 +202,12 @@ module cup_regs
     end else begin
       config_dirty <= write_file | ~video_up_sync | (config_dirty & ~config_send);
       clear_pending <= write_clear | (clear_pending & ~config_send);
-      if (config_send) begin
+      // while the video side is down the request returns to the answer's reset
+      // value, which withdraws a transfer in flight, so the first transfer taken
+      // after a video reset is one copied after the video side came up
+      if (!video_up_sync) begin
+        config_request <= 1'b0;
+      end else if (config_send) begin
         config_request <= ~config_request;
       end
     end
@@ -215,12 +220,17 @@ module cup_regs
     .gated_clk(hold_clk)
   );
 
+  // the settings hold has no reset, so that rst_reg_n cannot change it under a
+  // transfer that the video side is taking; the video side reads it only when
+  // the request changes, and the request is only raised with a copy
+  always_ff @(posedge hold_clk) begin
+    config_hold <= file;
+  end
+
   always_ff @(posedge hold_clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      config_hold <= RESET_SETTINGS;
       config_hold_clear <= 1'b0;
     end else begin
-      config_hold <= file;
       config_hold_clear <= clear_pending;
     end
   end

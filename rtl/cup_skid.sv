@@ -46,7 +46,10 @@ module cup_skid #(
     end else begin
       out_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= !spare_valid_next;
+      // in_ready is the pipeline advance, so it follows out_ready even while the
+      // buffer is empty; the spare entry takes the one push made in the clock
+      // after out_ready falls, and no second push comes before the next pop
+      in_ready <= out_ready;
       mark_taken <= pop && head_mark;
     end
   end

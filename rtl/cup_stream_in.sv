@@ -4,6 +4,8 @@ module cup_stream_in #(
   input  logic clk,
   input  logic rst_n,
   input  logic allow,
+  input  logic closing,
+  input  logic [1:0] beats_left,
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic in_ready,
@@ -17,8 +19,15 @@ module cup_stream_in #(
   logic [WIDTH-1:0] spare_data;
   logic head_valid_next;
   logic spare_valid_next;
+  logic [1:0] beats_held;
+  logic field_taken;
 
   assign push = in_valid && in_ready;
+
+  // beats in the buffer or arriving now (at most two, since a push needs a free
+  // spare); once they cover what the running field still takes, the port closes
+  assign beats_held = {1'b0, head_valid} + {1'b0, spare_valid} + {1'b0, push};
+  assign field_taken = closing && beats_left <= beats_held;
 
   // pop is only raised while head_valid is set
   always_comb begin
@@ -41,7 +50,7 @@ module cup_stream_in #(
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= allow && !spare_valid_next;
+      in_ready <= allow && !spare_valid_next && !field_taken;
     end
   end
 

@@ -128,6 +128,10 @@ module cup_top
   // input streams
   logic adv;
   logic stream_allow;
+  logic closing;
+  logic [1:0] cur_left;
+  logic [1:0] prv_left;
+  logic [1:0] vec_left;
   logic cur_valid;
   logic [CUR_WIDTH+4:0] cur_head;
   logic cur_pop;
@@ -142,6 +146,8 @@ module cup_top
     .clk(clk_video),
     .rst_n(rst_n),
     .allow(stream_allow),
+    .closing(closing),
+    .beats_left(cur_left),
     .in_valid(cur_tvalid),
     .in_data({cur_tlast, cur_tuser, cur_tdata}),
     .in_ready(cur_tready),
@@ -154,6 +160,8 @@ module cup_top
     .clk(clk_video),
     .rst_n(rst_n),
     .allow(stream_allow),
+    .closing(closing),
+    .beats_left(prv_left),
     .in_valid(prv_tvalid),
     .in_data({prv_tlast, prv_tuser, prv_tdata}),
     .in_ready(prv_tready),
@@ -166,6 +174,8 @@ module cup_top
     .clk(clk_video),
     .rst_n(rst_n),
     .allow(stream_allow),
+    .closing(closing),
+    .beats_left(vec_left),
     .in_valid(vec_tvalid),
     .in_data({vec_tlast, vec_tuser, vec_tdata}),
     .in_ready(vec_tready),
@@ -223,6 +233,10 @@ module cup_top
     .prv_pop(prv_pop),
     .vec_pop(vec_pop),
     .stream_allow(stream_allow),
+    .closing(closing),
+    .cur_left(cur_left),
+    .prv_left(prv_left),
+    .vec_left(vec_left),
     .pair_done(pair_done),
     .take(take),
     .take_row(take_row),
