@@ -252,7 +252,8 @@ synchroniser releases.
      - RW
      - 0x0000_0001
      - [0] enable, [1] format (0 4:2:2, 1 4:2:0), [8] clear (write 1 to clear
-       STATUS, FLAGGED and FIELDS; reads 0)
+       STATUS, FLAGGED and FIELDS; reads 0; a write also writes enable and
+       format)
    * - 0x04
      - GEOMETRY
      - RW
@@ -291,20 +292,33 @@ synchroniser releases.
      - 0x4355_5001
      - [31:0] block identity and version
 
-Writes to RO registers are ignored. Geometry values outside their range are
+Bits that the map does not list are not stored and read as zero. Writes to
+RO registers are ignored, and reg_rdata is zero in the acknowledge cycle of a
+write. After rst_reg_n is released, the first request is sampled on the
+third clk_reg edge. Geometry values outside their range are
 stored as written and give undefined pictures, though the block still keeps
 its framing by count.
 
-While CONTROL.enable is low the block accepts no beat on cur, prv or vec once
-the current field has ended, and emits nothing.
+While CONTROL.enable is low each input closes as soon as its own part of the
+running field has passed the port, so no beat of a later field is taken. The
+running field completes. The one exception is prv in a field whose
+compensated candidate is disabled: its end is known only from the next
+``first`` beat, so up to two beats of the next field can enter the prv skid
+buffer.
 
 Configuration crossing
 ----------------------
 
 Every write lands in the register file at once. The register side then copies
 the RW registers into a holding register and toggles a request, whenever the
-previous transfer has been answered and a write, a clear, a register-domain
-reset or a video-domain reset has happened since the last copy. The video side
+previous transfer has been answered and a write to an RW register, a
+register-domain reset or a video-domain reset has happened since the last
+copy. It sends only while it sees the video domain up through a synchronised
+flag. While the video domain is down the request returns to 0, which
+withdraws any transfer in flight, and after the video domain comes back up
+the register side sends the latest values. The video side raises its
+settings-valid flag, and with it the input readies, only on a transfer copied
+after that. The video side
 synchronises the toggle, copies the holding register into its pending
 settings and returns the toggle. The holding register never changes while a
 transfer is in flight. Pending settings become active between fields (at a
@@ -319,8 +333,14 @@ The video side copies STATUS, FLAGGED and FIELDS into a holding register and
 toggles a request whenever the previous copy was answered. The register side
 synchronises it, takes the copy and answers. A read returns the last copy
 taken, which is at most a few clocks of each domain old. CONTROL.clear is
-carried by the configuration crossing as a toggle and clears the video-side
-counters when it arrives.
+carried by the configuration crossing as a one-shot bit, so each clear write
+clears the video-side status and counters exactly once, and a register reset
+clears nothing on the video side. STATUS, FLAGGED and FIELDS read zero after
+a register reset until the next copy arrives. FIELDS counts a field when its
+last pair leaves; cut or discarded fields do not count. STATUS.field_sync is
+not set by the prv discard of a disabled field, nor by discards before the
+first field start after a video reset. The holding register of the settings
+has no reset, so a register reset never changes it under a transfer.
 
 Resets
 ------
@@ -373,9 +393,9 @@ Where requests meet
    * - register write during a video reset
      - completes at once; the video side receives the latest values after
        the reset
-   * - video reset ends while a transfer is in flight
-     - the video side answers the pending toggle with the holding values,
-       and the register side sends once more with the latest values
+   * - video reset asserted while a transfer is in flight
+     - the transfer is withdrawn; once the video domain is up again the
+       register side sends the latest values, and the readies wait for them
    * - register read of STATUS while the video domain is in reset
      - returns the last copy taken before the reset
    * - field start while new pending settings arrive
@@ -392,5 +412,7 @@ Where requests meet
      - the pipeline waits; completed pairs still leave; results do not depend
        on input timing
    * - out_tready low
-     - the whole video pipeline holds, and the input readies fall one clock
-       later
+     - the whole video pipeline holds one clock later, even with the output
+       buffer empty, and the input readies fall one clock after that, so at
+       most two beats per input are taken after out_tready falls; no field
+       starts and no beat is discarded during a hold

@@ -298,8 +298,8 @@ Target and weight
          tm >> 1            if fm > fi + 4*R
          tm                 otherwise
 
-The weight ``w`` (0 to 128) starts at 0 on pair 0 of every row and follows,
-pair by pair::
+The weight ``w`` (0 to 128) is 0 before pair 0 of every row, and pair 0
+already takes one step. It follows, pair by pair::
 
     w = clamp(w + ((t - w) >>> BLEND_SHIFT), 0, 128)     if valid
     w = 0                                                 if not valid
@@ -309,7 +309,8 @@ and each pair is mixed with the weight just computed::
     out = (i*(128 - w) + m*w + 64) >> 7
 
 The subtract, shift, add and clamp form one register loop that closes in one
-clock. ``valid`` is false for every pair of a block whose vector is out of
+clock. With ``t`` and ``w`` both in 0 to 128 the new weight always lies between
+them, so the clamp never acts and the RTL leaves it out. ``valid`` is false for every pair of a block whose vector is out of
 reach and for every pair of a field whose compensated candidate is disabled
 (interface document, Field start and stream alignment).
 
@@ -338,7 +339,7 @@ Line stores
        macro on rows that take one
    * - luma
      - L0 .. L(G-2)
-     - {motion, y1, y0} in bits 27:0
+     - {y1, y0} in bits 19:0
      - read at the pair
      - write of row ``r`` into the oldest, two clocks behind its read
 
@@ -374,6 +375,12 @@ for the block's last pair, and four clocks of back (target, recursion, mix,
 output register). The time from a site's last input to its output is then 12
 clocks for the first pair of a block and 19 for the last pair of a row, within
 the limit of 20.
+
+A field starts only when no pair of the previous field remains ahead of the
+output buffer, which costs about 20 clocks in the blanking and keeps the
+settings and the detector flags fixed under every pair in flight. The release
+buffer is an in-order queue of eight entries, the largest occupancy that the
+release rule allows.
 
 A low out_tready holds the whole video pipeline with one enable. The output
 skid buffer has two entries and a registered ready, and each input stage is a
@@ -424,8 +431,10 @@ Each reset asserts asynchronously and is released through a two-flop
 synchroniser of its own domain, which scan_mode bypasses. The minimum reset
 lengths and the effect of each reset alone are in the interface document.
 Clock gates (cup_clock_gate, sg13g2_slgcp_1) gate the register banks that
-load rarely: the video side's pending and active settings and both holding
-registers.
+load rarely (the video side's pending and active settings and both holding
+registers) and the line stores. The macros and the registers beside their
+pins run on a clock gated by the pipeline advance, because a macro's read
+data can hold through a stall only if the macro is not clocked.
 
 Cell budget
 -----------

@@ -1,0 +1,70 @@
+include flow/config.mk
+
+BUILD = $(BUILD_DIR)
+STAGE = flow/stage.sh
+OPENROAD = openroad -no_init -no_splash -exit
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs
+ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+FLOW_COMMON = flow/config.mk flow/common.tcl flow/stage.sh
+
+.PHONY: all synth floorplan scan pdn place stitch cts route final clean
+.PHONY: do-synth
+
+all: place
+
+synth:
+	@$(STAGE) 1_synth $(BUILD)/1_synth.v \
+	  $(VERILOG_FILES) $(SDC_FILE) design.json $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.sdc $(BUILD)/1_synth.sdc
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+
+floorplan: synth
+	@$(STAGE) 2_floorplan $(BUILD)/2_floorplan.odb \
+	  $(BUILD)/1_synth.v $(SDC_FILE) flow/floorplan.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) 3_scan $(BUILD)/3_scan.odb \
+	  $(BUILD)/2_floorplan.odb $(SDC_FILE) flow/scan.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) 4_pdn $(BUILD)/4_pdn.odb \
+	  $(BUILD)/3_scan.odb $(SDC_FILE) flow/pdn.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) 5_place $(BUILD)/5_place.odb \
+	  $(BUILD)/4_pdn.odb $(SDC_FILE) flow/place.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/place.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+stitch: place
+	@$(STAGE) 6_stitch $(BUILD)/6_stitch.odb \
+	  $(BUILD)/5_place.odb $(SDC_FILE) flow/stitch.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/stitch.tcl
+
+cts: stitch
+	@$(STAGE) 7_cts $(BUILD)/7_cts.odb \
+	  $(BUILD)/6_stitch.odb $(SDC_FILE) flow/cts.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/cts.tcl
+
+route: cts
+	@$(STAGE) 8_route $(BUILD)/8_route.odb \
+	  $(BUILD)/7_cts.odb $(SDC_FILE) flow/route.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/route.tcl
+
+final: route
+	@$(STAGE) 9_final $(BUILD)/final/$(DESIGN_NAME).gds \
+	  $(BUILD)/8_route.odb $(SDC_FILE) flow/finish.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/finish.tcl

@@ -1,0 +1,154 @@
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+load_stage $::env(BUILD_DIR)/7_cts.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(BUILD_DIR)/reports
+set diode_master [$db findMaster sg13g2_antennanp]
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc timing_summary { file label } {
+  puts $file "\n$label"
+  puts $file "clock      corner  setup WNS   setup TNS  hold WNS   hold TNS"
+  set worst_setup ""
+  set worst_hold ""
+  foreach clock [all_clocks] {
+    foreach corner {slow fast} {
+      set figures {}
+      foreach delay {max min} {
+        set worst ""
+        set total 0.0
+        foreach path [find_timing_paths -path_delay $delay -scenes $corner -to $clock \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if { $worst == "" || $slack < $worst } {
+            set worst $slack
+          }
+          if { $slack < 0 } {
+            set total [expr { $total + $slack }]
+          }
+        }
+        lappend figures $worst $total
+      }
+      set line [format "%-10s %-6s %10.3f %11.3f %9.3f %10.3f" [get_name $clock] $corner {*}$figures]
+      puts $file $line
+      puts "route: $line"
+      set worst_setup [expr { $worst_setup == "" ? [lindex $figures 0] : min($worst_setup, [lindex $figures 0]) }]
+      set worst_hold [expr { $worst_hold == "" ? [lindex $figures 2] : min($worst_hold, [lindex $figures 2]) }]
+    }
+  }
+  return [list $worst_setup $worst_hold]
+}
+
+# clocks on the two upper layers, as the tree was built for
+set_wire_rc -clock -layer Metal4
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock Metal4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# The macro views carry no antenna areas, so the checker cannot see a long
+# wire into a macro input or out of a macro output. A diode goes beside each
+# macro input that a cell drives and beside each gate that a macro drives.
+set diodes 0
+proc add_diode { net x y } {
+  global block diode_master diodes
+  set inst [odb::dbInst_create $block $diode_master macro_antenna_$diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      set driver [$net getFirstOutput]
+      if { $driver != "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+        lassign [$iterm getAvgXY] found x y
+        add_diode $net $x $y
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+          lassign [$load getAvgXY] found x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "route: $diodes diodes at macro pins"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# global route; it stops on overflow
+global_route -congestion_report_file $reports/8_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set summary [open $reports/8_route_timing.txt w]
+timing_summary $summary "global route, before repair"
+
+# repair on global-route parasitics, then reroute what moved
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt
+
+repair_antennas [$diode_master getName] -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+lassign [timing_summary $summary "global route, after repair"] setup hold
+close $summary
+write_db $::env(BUILD_DIR)/8_route_global.odb
+if { $setup < -0.2 || $hold < -0.05 } {
+  error "route: setup WNS $setup ns and hold WNS $hold ns at global route; not worth a detailed route"
+}
+
+# detailed route
+detailed_route -output_drc $reports/8_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
+  repair_antennas [$diode_master getName] -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
+}
+
+# plain fill, no decap
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# checks
+set markers 0
+if { [file exists $reports/8_route_drc.rpt] } {
+  set file [open $reports/8_route_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if { [string match "violation type:*" $line] } {
+      incr markers
+    }
+  }
+  close $file
+}
+set antennas [check_antennas -report_file $reports/8_route_antenna.rpt]
+set summary [open $reports/8_route_checks.txt w]
+puts $summary "router DRC markers $markers"
+puts $summary "antenna violations $antennas"
+puts $summary "diodes at macro pins $diodes"
+close $summary
+puts "route: $markers DRC markers, $antennas antenna violations"
+report_design_area
+
+write_db $::env(BUILD_DIR)/8_route.odb

@@ -1,0 +1,370 @@
+source [file dirname [info script]]/common.tcl
+load_stage $::env(BUILD_DIR)/5_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(BUILD_DIR)/reports
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set buffer_master [$db findMaster sg13g2_buf_2]
+set video_chains 8
+set strip_width [dbu 40]
+
+proc driver_input { inst } {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# clock port behind a clock pin, through clock gates and buffers
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set net [driver_input [$driver getInst]]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc location { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc pin_location { bterm } {
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# serpentine through upright strips, west to east
+proc serpentine { insts strip_width } {
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set strip [expr { $x / $strip_width }]
+    if { $strip % 2 } {
+      set y [expr { -$y }]
+    }
+    lappend keyed [list $strip $y $x $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order [lindex $entry 3]
+  }
+  return $order
+}
+
+# first stages of cup_sync and cup_reset_sync must not drive scan_out
+proc first_stage { inst } {
+  return [regexp {(^|\.)(sync_[a-z_]+|[a-z]+_reset)\.meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]]
+}
+
+# scan_out ties from the RTL
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [[[$driver getInst] getMaster] getName] != "sg13g2_tielo" } {
+    error "stitch: [$bterm getName] is not tied low as the RTL leaves it"
+  }
+  odb::dbInst_destroy [$driver getInst]
+}
+
+# scan flops by clock domain
+set flops [dict create clk_video {} clk_reg {} clk_fab {}]
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master findMTerm SCD] == "NULL" || [$master findMTerm CLK] == "NULL" } {
+    continue
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if { ![dict exists $flops $clock] } {
+    error "stitch: [$inst getName] is clocked from '$clock'"
+  }
+  dict lappend flops $clock $inst
+
+  set net [[$inst findITerm SCE] getNet]
+  set source [expr { $net == "NULL" ? "" : [clock_port $net] }]
+  if { $source != $::env(SCAN_ENABLE_PORT) } {
+    error "stitch: the scan enable of [$inst getName] does not come from $::env(SCAN_ENABLE_PORT)"
+  }
+}
+dict for {clock insts} $flops {
+  puts "stitch: [llength $insts] flops on $clock"
+}
+set first_stages 0
+foreach inst [concat {*}[dict values $flops]] {
+  incr first_stages [first_stage $inst]
+}
+if { $first_stages == 0 } {
+  error "stitch: no synchroniser first stage found by name"
+}
+puts "stitch: $first_stages synchroniser first stages"
+
+# eight chains of clk_video and clk_reg flops in horizontal slices of equal
+# count, and chain 8 of the clk_fab flops
+set mixed {}
+foreach inst [concat [dict get $flops clk_video] [dict get $flops clk_reg]] {
+  lappend mixed [list [lindex [location $inst] 1] $inst]
+}
+set mixed [lsort -integer -index 0 $mixed]
+set chains {}
+set start 0
+for { set chain 0 } { $chain < $video_chains } { incr chain } {
+  set end [expr { ([llength $mixed] * ($chain + 1)) / $video_chains }]
+  set members {}
+  foreach entry [lrange $mixed $start [expr { $end - 1 }]] {
+    lappend members [lindex $entry 1]
+  }
+  lappend chains $members
+  set start $end
+}
+lappend chains [dict get $flops clk_fab]
+
+# Each chain starts and ends in the clock of the most of its flops, because
+# its scan ports are timed against that clock. Flops of another clock go in
+# one run, where it costs the least wire; the bus stages and the reset
+# synchroniser are kept apart in chain 8.
+proc distance { first second } {
+  lassign [location $first] x0 y0
+  lassign [location $second] x1 y1
+  return [expr { abs($x0 - $x1) + abs($y0 - $y1) }]
+}
+
+set ordered {}
+set port_clocks {}
+foreach members $chains {
+  set clocks {}
+  foreach inst $members {
+    dict lappend clocks [clock_port [[$inst findITerm CLK] getNet]] $inst
+  }
+  set main ""
+  dict for {clock insts} $clocks {
+    if { $main == "" || [llength $insts] > [llength [dict get $clocks $main]] } {
+      set main $clock
+    }
+  }
+
+  set groups {}
+  foreach inst [dict get $clocks $main] {
+    set group [$inst getGroup]
+    dict lappend groups [expr { $group == "NULL" ? "" : [$group getName] }] $inst
+  }
+  set keyed {}
+  dict for {group insts} $groups {
+    set sum 0
+    foreach inst $insts {
+      incr sum [lindex [location $inst] 0]
+    }
+    lappend keyed [list [expr { $sum / [llength $insts] }] $group]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 1]] $strip_width]
+  }
+
+  dict for {clock insts} $clocks {
+    if { $clock == $main } {
+      continue
+    }
+    set run [serpentine $insts $strip_width]
+    set best ""
+    for { set index 0 } { $index < [llength $order] - 1 } { incr index } {
+      set cost [expr { [distance [lindex $order $index] [lindex $run 0]] + \
+                       [distance [lindex $run end] [lindex $order [expr { $index + 1 }]]] }]
+      if { $best == "" || $cost < $best } {
+        set best $cost
+        set after $index
+      }
+    }
+    set order [linsert $order [expr { $after + 1 }] {*}$run]
+  }
+
+  if { [first_stage [lindex $order end]] } {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+  lappend ordered $order
+  lappend port_clocks $main
+}
+
+# stitch: Q to the next SCD, with a lockup latch where the clock changes
+set latches 0
+set list [open $reports/scan_chains.txt w]
+puts $list "# chain position kind clock instance"
+for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
+  set order [lindex $ordered $chain]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if { $in_port == "NULL" || $out_port == "NULL" } {
+    error "stitch: no scan_in or scan_out for chain $chain"
+  }
+
+  # input buffer beside the pin
+  lassign [pin_location $in_port] pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in${chain}_buffer"]
+  [$buffer findITerm A] connect [$in_port getNet]
+  set net [odb::dbNet_create $block "scan_in${chain}_buffered"]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  set previous ""
+  set position 0
+  foreach inst $order {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [clock_port $clock_net]
+    if { $previous != "" && $clock != [clock_port [[$previous findITerm CLK] getNet]] } {
+      set previous_clock_net [[$previous findITerm CLK] getNet]
+      set name scan_lockup_${chain}_$position
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_reset]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect $previous_clock_net
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $net
+      lassign [location $previous] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      puts $list [format "%d %d latch %s %s" $chain $position [clock_port $previous_clock_net] [$latch getName]]
+      incr latches
+    }
+    [$inst findITerm SCD] connect $net
+    puts $list [format "%d %d flop %s %s" $chain $position $clock [$inst getName]]
+    set net [[$inst findITerm Q] getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm Q] connect $net
+    }
+    set previous $inst
+    incr position
+  }
+
+  # output buffer beside the pin
+  lassign [pin_location $out_port] pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect [$out_port getNet]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "stitch: chain %d, %d flops" $chain [llength $order]]
+}
+close $list
+puts "stitch: $latches lockup latches"
+
+# follow every chain from its port through buffers, as a shift would
+proc scan_targets { net chain } {
+  set targets {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "scan_out\[$chain\]" } {
+        lappend targets [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if { $pin == "SCD" || ($pin == "D" && [$master getName] == "sg13g2_dllrq_1") } {
+        lappend targets [list pin $iterm]
+      } elseif { $pin == "A" && [string match sg13g2_buf_* [$master getName]] } {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+proc trace_chain { block chain } {
+  set net [$block findNet "scan_in\[$chain\]"]
+  set elements {}
+  while { 1 } {
+    set targets [scan_targets $net $chain]
+    if { [llength $targets] != 1 } {
+      error "stitch: chain $chain has [llength $targets] scan loads at net [$net getName] after [llength $elements] cells"
+    }
+    lassign [lindex $targets 0] kind target
+    if { $kind == "port" } {
+      return $elements
+    }
+    set inst [$target getInst]
+    lappend elements $inst
+    set net [[$inst findITerm Q] getNet]
+    if { [llength $elements] > [llength [$block getInsts]] } {
+      error "stitch: chain $chain loops"
+    }
+  }
+}
+
+# legalise the new cells and buffer the long scan wires
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# chains as stitched, a lockup latch of the launching clock at each change,
+# and no chain ends on a first stage
+for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
+  set flops {}
+  set latch ""
+  set clock ""
+  foreach inst [trace_chain $block $chain] {
+    if { [$inst findITerm GATE_N] != "NULL" } {
+      set latch [clock_port [[$inst findITerm GATE_N] getNet]]
+      if { $latch != $clock } {
+        error "stitch: lockup latch [$inst getName] in chain $chain is clocked by $latch after a $clock flop"
+      }
+      continue
+    }
+    set current [clock_port [[$inst findITerm CLK] getNet]]
+    if { $clock != "" && $current != $clock && $latch == "" } {
+      error "stitch: chain $chain passes from $clock to $current at [$inst getName] without a lockup latch"
+    }
+    set clock $current
+    set latch ""
+    lappend flops $inst
+  }
+  if { $flops != [lindex $ordered $chain] } {
+    error "stitch: chain $chain shifts through [llength $flops] flops, not the [llength [lindex $ordered $chain]] stitched"
+  }
+  if { [first_stage [lindex $flops end]] } {
+    error "stitch: chain $chain ends on the first stage [[lindex $flops end] getName]"
+  }
+  foreach end [list [lindex $flops 0] [lindex $flops end]] {
+    if { [clock_port [[$end findITerm CLK] getNet]] != [lindex $port_clocks $chain] } {
+      error "stitch: chain $chain ends on [$end getName], which is not on [lindex $port_clocks $chain]"
+    }
+  }
+}
+puts "stitch: every chain traced from scan_in to scan_out"
+report_design_area
+
+write_db $::env(BUILD_DIR)/6_stitch.odb
