@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ns at the slow corner
+(setup) and the worse of both corners (hold), with the project's SDC, 5% OCV
+and the specification's uncertainties; TNS is clk_video's. Overflow is the
+global router's, DRC the detailed router's own count. Area is standard-cell
+area without macros. Figures before sign-off extraction come from the flow's
+own parasitics estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - p1
+     - d8e21f2
+     - placement (5_place)
+     - +0.579
+     - 0
+     - not run
+     - not run
+     - not run
+     - 456,140
+     - p1_place.rst
+   * - r1
+     - d8e21f2
+     - clock tree (7_cts), global route (8_route)
+     - +0.009
+     - 0
+     - -0.025
+     - see record
+     - see record
+     - see record
+     - r1_route.rst
