@@ -68,3 +68,20 @@ final: route
 	@$(STAGE) 9_final $(BUILD)/final/$(DESIGN_NAME).gds \
 	  $(BUILD)/8_route.odb $(SDC_FILE) flow/finish.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/finish.tcl
+
+# the project's own checks, and the whole sign-off
+.PHONY: checks signoff
+
+checks: final
+	scripts/xcheck/run.sh
+	scripts/xcheck/run.sh --netlist $(BUILD)/1_synth.v
+	scripts/xcheck/run.sh --bad
+	scripts/scan/run.sh --db $(BUILD)/final/$(DESIGN_NAME).odb
+	scripts/scan/run.sh --db $(BUILD)/6_stitch.odb --bad
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/targets.tcl
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/targets_bad.odb $(OPENROAD) tests/cases/targets_delay_cell.tcl
+	! CHECK_DESIGN=$(BUILD)/targets_bad.odb $(OPENROAD) scripts/targets.tcl
+	CHECK_DESIGN=$(BUILD)/5_place.odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: checks
+	signoff run signoff/$(DESIGN_NAME).toml
