@@ -32,12 +32,12 @@ own parasitics estimates.
      - 456,140
      - p1_place.rst
    * - r1
-     - d8e21f2
-     - clock tree (7_cts), global route (8_route)
-     - +0.009
+     - d8e21f2 (netlist older than the frozen RTL)
+     - final and sign-off
+     - -1.591
+     - -48.5
+     - -0.048
      - 0
-     - -0.025
-     - see record
-     - see record
-     - see record
+     - 0
+     - 508,992
      - r1_route.rst

@@ -2,10 +2,13 @@ include = "signoff/cup_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/cup_top"
+
 [files]
-synth = "build/cup_top/1_synth.v"
-odb = "build/cup_top/final/cup_top.odb"
-gds = "build/cup_top/final/cup_top.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final/cup_top.odb"
+gds = "$build/final/cup_top.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +60,8 @@ reason = "scan flops are swapped in and stitched into nine chains at layout; sca
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are word-addressed, so address bits 1:0 are ignored, and no register field lies above bit 25 of the write data"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next; they are transparent only in shift and hold no functional state"
