@@ -401,7 +401,7 @@ Clocks, resets and crossings
      - everything but the bus stages and the register file
    * - clk_fab
      - 7.5187 ns
-     - the 512 flops of the two bus stages
+     - the 512 flops of the two bus stages and their reset synchroniser
    * - clk_reg
      - 20 ns
      - the register file and its side of both crossings
@@ -509,6 +509,19 @@ corner, and the macro inputs need up to 1.03 ns of hold. The macro clock pins
 are therefore taken from an upper level of the clk_video tree, 0.6 to 0.9 ns
 ahead of the registers beside them. The clk_fab trunk is built by script with
 wide repeater spacing so that its insertion delay stays under 2.7 ns.
+
+Scan
+----
+
+Every flop is an sg13g2_sdfrbpq. The chains are stitched by placement after
+global placement: chains 0 to 7 hold the clk_video and clk_reg flops, 403 or
+404 each, with a lockup latch (sg13g2_dllrq_1, clocked by the launching flop's
+clock) wherever a chain passes from one clock to the other, and chain 8 holds
+the 512 bus flops and the two flops of the clk_fab reset synchroniser (514).
+No chain ends on the first stage of a synchroniser. In shift mode scan_mode
+and scan_en are high and all three clocks run at 25 MHz in phase; a chain of
+``L`` flops then shows scan_in at scan_out ``L`` cycles later, since a lockup
+latch adds no cycle.
 
 Engineering change for the rule revision
 ----------------------------------------
