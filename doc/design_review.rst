@@ -5,8 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements, and a second reading added the cases from R10 on. Each row gives
 the failing case, its severity, the fix now in the specification (or the
 reason for none) and the bench run or flow run that covers it. Bench runs are
-named by their plusargs (``test=NAME``). A row whose cover is a flow stage not
-yet run is still open, and the runs table says so.
+named by their plusargs (``test=NAME``). A row whose cover is a run not made yet
+is still open.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,9 @@ yet run is still open, and the runs table says so.
      - medium
      - The macro clock pins are taken from an upper level of the clk_video
        tree, 0.6 to 0.9 ns ahead of their pin registers.
-     - clock tree and routed timing of both corners (not run yet)
+     - runs r1 and r2, clock tree report (macros lead their pin registers by
+       0.80 to 0.89 ns slow and 0.32 to 0.38 ns fast in r1) and sign-off hold
+       at both corners
    * - R7
      - Delay cells on the macro inputs, replaced by up to five buffers each in
        the rule-revision ECO, push the ECO's changed instances to 21 to 23%
@@ -75,7 +77,8 @@ yet run is still open, and the runs table says so.
      - Fix R6, one free site beside every flop, setup margin for the higher
        capacitance, no delay cell in the frozen design (DONT_USE in synthesis
        and repair), and a delay-cell count in the flow's checks.
-     - floorplan check (delay cells), ECO run (not run yet)
+     - floorplan check and scripts/targets.tcl (no delay cell in r1); the ECO
+       run is not made yet
    * - R8
      - The clk_fab insertion limit of 2.7 ns fails with repeaters every
        100 um over the 2.2 mm to the bus flops.
@@ -83,7 +86,8 @@ yet run is still open, and the runs table says so.
      - The clk_fab trunk is built by script with wide repeater spacing, its pin
        at the middle of the west edge and the stages at one and two thirds of
        the height.
-     - clock tree stage and the insertion-delay check (not run yet)
+     - scripts/targets.tcl and the clock tree report (clk_fab insertion
+       1.437 ns in r1)
    * - R9
      - After a change of source format the previous field is sited in the old
        format for a whole field.
