@@ -166,6 +166,89 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The tree builder leaves up to 32 loads on the roots of small trees, over
+# the library's fanout limit of 8. Such loads are split by place into groups
+# of at most 8, each behind a buffer of its own.
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk_video clk_reg clk_fab} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set found {}
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      foreach output {X GCLK} {
+        set next [[$iterm getInst] findITerm $output]
+        if { $next != "NULL" && [$next getNet] != "NULL" } {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc split_by_place { iterms limit } {
+  if { [llength $iterms] <= $limit } {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set across [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set up [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lmap entry [lsort -integer -index [expr { $across >= $up ? 0 : 1 }] $keyed] { lindex $entry 2 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set fanout_master [$db findMaster sg13g2_buf_8]
+set fanout_buffers 0
+foreach net [tree_nets] {
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] <= 8 } {
+      break
+    }
+    foreach group [split_by_place $loads 8] {
+      set xs {}
+      set ys {}
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set output [add_buffer $fanout_master $net clock_fanout_$fanout_buffers \
+        [expr { round([mean $xs]) }] [expr { round([mean $ys]) }]]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr fanout_buffers
+    }
+  }
+}
+puts "cts: $fanout_buffers buffers keep the clock fanout within 8"
 estimate_parasitics -placement
 
 # registers by the start of their tree: a clock gate's clock pin, or the

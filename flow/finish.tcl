@@ -132,9 +132,16 @@ close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.rpt
 report_design_area
 
-# picture, then the GDS with the kit's cell and macro layouts
+# picture of the cells without fill, then the GDS with the kit's cell and
+# macro layouts
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+write_def $final/picture.def
 exec klayout -b -r [file dirname [info script]]/picture.py \
-  -rd design=$final/$::env(DESIGN_NAME).def \
+  -rd design=$final/picture.def \
   -rd lefs=[join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] \
   -rd png=$reports/final.png >@ stdout 2>@ stderr
 set macro_gds {}

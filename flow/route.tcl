@@ -97,16 +97,23 @@ estimate_parasitics -global_routing
 set summary [open $reports/8_route_timing.txt w]
 timing_summary $summary "global route, before repair"
 
-# repair on global-route parasitics, then reroute what moved
-repair_design
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt
-
-repair_antennas [$diode_master getName] -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Repair on global-route parasitics and reroute what moved. The antenna
+# jumpers of the first pass cost setup time, so timing is repaired again.
+# Buffer removal is left out because it merged loads past the fanout limit,
+# and the hold margin covers the step from these parasitics to extraction.
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.1 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt
+  if { $pass == 0 } {
+    repair_antennas [$diode_master getName] -iterations 5 -ratio_margin 30
+    check_placement -verbose
+  }
+  estimate_parasitics -global_routing
+}
 
 estimate_parasitics -global_routing
 lassign [timing_summary $summary "global route, after repair"] setup hold
@@ -121,9 +128,24 @@ detailed_route -output_drc $reports/8_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
 
-for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
-  repair_antennas [$diode_master getName] -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
+# Antennas that the router left get diodes for two rounds. A net that still
+# breaks the rule is then ripped up and routed again, because its diodes join
+# it above the layer at fault.
+set antenna_report $reports/8_route_antenna.rpt
+for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
+  if { $round < 2 } {
+    repair_antennas [$diode_master getName] -iterations 1 -ratio_margin 10
+  } else {
+    set file [open $antenna_report]
+    foreach line [split [read $file] \n] {
+      if { [regexp {^Net: (\S+)} $line match name] } {
+        puts "route: rerouting $name"
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+      }
+    }
+    close $file
+  }
+  detailed_route -output_drc $reports/8_route_drc.rpt -or_seed $round -verbose 1
 }
 
 # plain fill, no decap
@@ -142,7 +164,7 @@ if { [file exists $reports/8_route_drc.rpt] } {
   }
   close $file
 }
-set antennas [check_antennas -report_file $reports/8_route_antenna.rpt]
+set antennas [check_antennas -report_file $antenna_report]
 set summary [open $reports/8_route_checks.txt w]
 puts $summary "router DRC markers $markers"
 puts $summary "antenna violations $antennas"

@@ -20,8 +20,8 @@ proc driver_input { inst } {
   return "NULL"
 }
 
-# clock port behind a clock pin, through clock gates and buffers
-proc clock_port { net } {
+# port behind a net, through buffers and clock gates
+proc source_port { net } {
   for { set depth 0 } { $depth < 16 } { incr depth } {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -38,13 +38,9 @@ proc clock_port { net } {
   return ""
 }
 
-proc location { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc pin_location { bterm } {
-  set box [$bterm getBBox]
+# centre of an instance or a pin
+proc location { object } {
+  set box [$object getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
@@ -86,20 +82,19 @@ foreach bterm [$block getBTerms] {
 
 # scan flops by clock domain
 set flops [dict create clk_video {} clk_reg {} clk_fab {}]
-set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master findMTerm SCD] == "NULL" || [$master findMTerm CLK] == "NULL" } {
     continue
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock [source_port [[$inst findITerm CLK] getNet]]
   if { ![dict exists $flops $clock] } {
     error "stitch: [$inst getName] is clocked from '$clock'"
   }
   dict lappend flops $clock $inst
 
   set net [[$inst findITerm SCE] getNet]
-  set source [expr { $net == "NULL" ? "" : [clock_port $net] }]
+  set source [expr { $net == "NULL" ? "" : [source_port $net] }]
   if { $source != $::env(SCAN_ENABLE_PORT) } {
     error "stitch: the scan enable of [$inst getName] does not come from $::env(SCAN_ENABLE_PORT)"
   }
@@ -151,7 +146,7 @@ set port_clocks {}
 foreach members $chains {
   set clocks {}
   foreach inst $members {
-    dict lappend clocks [clock_port [[$inst findITerm CLK] getNet]] $inst
+    dict lappend clocks [source_port [[$inst findITerm CLK] getNet]] $inst
   }
   set main ""
   dict for {clock insts} $clocks {
@@ -215,7 +210,7 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
   }
 
   # input buffer beside the pin
-  lassign [pin_location $in_port] pin_x pin_y
+  lassign [location $in_port] pin_x pin_y
   set buffer [odb::dbInst_create $block $buffer_master "scan_in${chain}_buffer"]
   [$buffer findITerm A] connect [$in_port getNet]
   set net [odb::dbNet_create $block "scan_in${chain}_buffered"]
@@ -227,8 +222,8 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
   set position 0
   foreach inst $order {
     set clock_net [[$inst findITerm CLK] getNet]
-    set clock [clock_port $clock_net]
-    if { $previous != "" && $clock != [clock_port [[$previous findITerm CLK] getNet]] } {
+    set clock [source_port $clock_net]
+    if { $previous != "" && $clock != [source_port [[$previous findITerm CLK] getNet]] } {
       set previous_clock_net [[$previous findITerm CLK] getNet]
       set name scan_lockup_${chain}_$position
       set latch [odb::dbInst_create $block $latch_master $name]
@@ -245,7 +240,7 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
       $latch setPlacementStatus PLACED
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      puts $list [format "%d %d latch %s %s" $chain $position [clock_port $previous_clock_net] [$latch getName]]
+      puts $list [format "%d %d latch %s %s" $chain $position [source_port $previous_clock_net] [$latch getName]]
       incr latches
     }
     [$inst findITerm SCD] connect $net
@@ -260,7 +255,7 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
   }
 
   # output buffer beside the pin
-  lassign [pin_location $out_port] pin_x pin_y
+  lassign [location $out_port] pin_x pin_y
   set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect [$out_port getNet]
@@ -338,13 +333,13 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
   set clock ""
   foreach inst [trace_chain $block $chain] {
     if { [$inst findITerm GATE_N] != "NULL" } {
-      set latch [clock_port [[$inst findITerm GATE_N] getNet]]
+      set latch [source_port [[$inst findITerm GATE_N] getNet]]
       if { $latch != $clock } {
         error "stitch: lockup latch [$inst getName] in chain $chain is clocked by $latch after a $clock flop"
       }
       continue
     }
-    set current [clock_port [[$inst findITerm CLK] getNet]]
+    set current [source_port [[$inst findITerm CLK] getNet]]
     if { $clock != "" && $current != $clock && $latch == "" } {
       error "stitch: chain $chain passes from $clock to $current at [$inst getName] without a lockup latch"
     }
@@ -359,7 +354,7 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
     error "stitch: chain $chain ends on the first stage [[lindex $flops end] getName]"
   }
   foreach end [list [lindex $flops 0] [lindex $flops end]] {
-    if { [clock_port [[$end findITerm CLK] getNet]] != [lindex $port_clocks $chain] } {
+    if { [source_port [[$end findITerm CLK] getNet]] != [lindex $port_clocks $chain] } {
       error "stitch: chain $chain ends on [$end getName], which is not on [lindex $port_clocks $chain]"
     }
   }
