@@ -110,7 +110,8 @@ verdicts:
        0.30% on VDD)
      - antenna (one net)
    * - decks
-     - not finished when this record was written
+     - drc (no marker from the main and the extra rules, 54 minutes; density
+       not checked), lvs (25 minutes; the macros are the kit's black boxes)
      -
 
 The worst setup path at sign-off runs from vec_tvalid to the registered ready
@@ -120,5 +121,5 @@ both early and late. The input paths of the stream readies cross the die from
 the west pins to the field control in the channel; they were the worst paths
 at placement already (+0.579 ns) and lost the most in routing.
 
-Not checked in this run: the decks' verdict, and the recording of the figures
-in runs/signoff.csv.
+Not checked in this run: the density rules, and the recording of the figures
+in runs/signoff.csv, which waits for a run on the frozen netlist.
