@@ -41,3 +41,13 @@ own parasitics estimates.
      - 0
      - 508,992
      - r1_route.rst
+   * - r2
+     - 5216f7f (frozen netlist)
+     - final and sign-off (timing, logic, layout)
+     - -1.537
+     - -1.54
+     - -0.057
+     - 0
+     - 0
+     - 507,364
+     - r2_route.rst
