@@ -12,7 +12,7 @@ FLOW_COMMON = flow/config.mk flow/common.tcl flow/stage.sh
 .PHONY: all synth floorplan scan pdn place stitch cts route final clean
 .PHONY: do-synth
 
-all: place
+all: final
 
 synth:
 	@$(STAGE) 1_synth $(BUILD)/1_synth.v \
