@@ -44,7 +44,10 @@ module cup_linestore
     .gated_clk(store_clk)
   );
 
-  // pin registers, 0 to 2 for current chroma, 3 to 5 for previous chroma, 6 up for luma
+  // macro pins, 0 to 2 for current chroma, 3 to 5 for previous chroma, 6 up for luma. Pins
+  // that always carry the same value come from one register: the read address and enable of
+  // the stores read each row, the write address and data of each group, and a write port's
+  // enable and write enable.
   logic a_enable [STORES];
   logic [9:0] a_addr [STORES];
   logic [31:0] a_dout [STORES];
@@ -56,6 +59,40 @@ module cup_linestore
   logic [19:0] b_din [STORES];
   logic [31:0] b_dout [STORES];
   logic [19:0] b_data [STORES];
+
+  logic row_read;
+  logic [9:0] row_addr;
+  logic [9:0] chroma_write_addr;
+  logic [19:0] chroma_write_data;
+  logic [9:0] luma_write_addr;
+  logic [19:0] luma_write_data;
+  logic row_write [STORES];
+  logic prv_a_enable [3];
+  logic [9:0] prv_a_addr [3];
+  logic prv_b_enable [3];
+  logic prv_b_write [3];
+  logic [9:0] prv_b_addr [3];
+  logic [19:0] prv_b_din [3];
+
+  for (genvar i = 0; i < STORES; i++) begin : pins
+    if (i < 3 || i >= 6) begin : row_store
+      assign a_enable[i] = row_read;
+      assign a_addr[i] = row_addr;
+      assign b_enable[i] = row_write[i];
+      assign b_write[i] = row_write[i];
+      assign b_read[i] = 1'b0;
+      assign b_addr[i] = i < 3 ? chroma_write_addr : luma_write_addr;
+      assign b_din[i] = i < 3 ? chroma_write_data : luma_write_data;
+    end else begin : prv_store
+      assign a_enable[i] = prv_a_enable[i-3];
+      assign a_addr[i] = prv_a_addr[i-3];
+      assign b_enable[i] = prv_b_enable[i-3];
+      assign b_write[i] = prv_b_write[i-3];
+      assign b_read[i] = prv_a_enable[i-3];
+      assign b_addr[i] = prv_b_addr[i-3];
+      assign b_din[i] = prv_b_din[i-3];
+    end
+  end
 
   for (genvar i = 0; i < STORES; i++) begin : store
     cup_sram_2p macro (
@@ -124,50 +161,38 @@ module cup_linestore
   // read and previous-field write registers
   always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < STORES; i++) begin
-        a_enable[i] <= 1'b0;
-        a_addr[i] <= '0;
-      end
-      for (int i = 3; i < 6; i++) begin
-        b_enable[i] <= 1'b0;
-        b_write[i] <= 1'b0;
-        b_read[i] <= 1'b0;
-        b_addr[i] <= '0;
-        b_din[i] <= '0;
+      row_read <= 1'b0;
+      row_addr <= '0;
+      for (int i = 0; i < 3; i++) begin
+        prv_a_enable[i] <= 1'b0;
+        prv_a_addr[i] <= '0;
+        prv_b_enable[i] <= 1'b0;
+        prv_b_write[i] <= 1'b0;
+        prv_b_addr[i] <= '0;
+        prv_b_din[i] <= '0;
       end
     end else begin
-      for (int i = 0; i < 3; i++) begin
-        a_enable[i] <= take_row;
-        if (take_row) begin
-          a_addr[i] <= pair;
-        end
-      end
-      for (int i = 6; i < STORES; i++) begin
-        a_enable[i] <= take_row;
-        if (take_row) begin
-          a_addr[i] <= pair;
-        end
+      row_read <= take_row;
+      if (take_row) begin
+        row_addr <= pair;
       end
       for (int i = 0; i < 3; i++) begin
         if (take_prv && prv_head == 2'(i)) begin
-          a_enable[3+i] <= 1'b0;
-          b_enable[3+i] <= 1'b1;
-          b_write[3+i] <= 1'b1;
-          b_read[3+i] <= 1'b0;
-          b_addr[3+i] <= pair;
-          b_din[3+i] <= prv_data;
+          prv_a_enable[i] <= 1'b0;
+          prv_b_enable[i] <= 1'b1;
+          prv_b_write[i] <= 1'b1;
+          prv_b_addr[i] <= pair;
+          prv_b_din[i] <= prv_data;
         end else if (prv_read && (prv_macro0 == 2'(i) || prv_macro1 == 2'(i))) begin
-          a_enable[3+i] <= 1'b1;
-          a_addr[3+i] <= prv_addr0;
-          b_enable[3+i] <= 1'b1;
-          b_write[3+i] <= 1'b0;
-          b_read[3+i] <= 1'b1;
-          b_addr[3+i] <= prv_addr1;
+          prv_a_enable[i] <= 1'b1;
+          prv_a_addr[i] <= prv_addr0;
+          prv_b_enable[i] <= 1'b1;
+          prv_b_write[i] <= 1'b0;
+          prv_b_addr[i] <= prv_addr1;
         end else begin
-          a_enable[3+i] <= 1'b0;
-          b_enable[3+i] <= 1'b0;
-          b_write[3+i] <= 1'b0;
-          b_read[3+i] <= 1'b0;
+          prv_a_enable[i] <= 1'b0;
+          prv_b_enable[i] <= 1'b0;
+          prv_b_write[i] <= 1'b0;
         end
       end
     end
@@ -216,38 +241,30 @@ module cup_linestore
   // write-behind into the oldest slot, two clocks after the read of the address
   always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
-        b_enable[i] <= 1'b0;
-        b_write[i] <= 1'b0;
-        b_read[i] <= 1'b0;
-        b_addr[i] <= '0;
-        b_din[i] <= '0;
-      end
-      for (int i = 6; i < STORES; i++) begin
-        b_enable[i] <= 1'b0;
-        b_write[i] <= 1'b0;
-        b_read[i] <= 1'b0;
-        b_addr[i] <= '0;
-        b_din[i] <= '0;
+      chroma_write_addr <= '0;
+      chroma_write_data <= '0;
+      luma_write_addr <= '0;
+      luma_write_data <= '0;
+      for (int i = 0; i < STORES; i++) begin
+        row_write[i] <= 1'b0;
       end
     end else begin
+      if (chroma_write_stage[1]) begin
+        chroma_write_addr <= pair_stage[1];
+        chroma_write_data <= chroma_behind;
+      end
+      if (luma_write_stage[1]) begin
+        luma_write_addr <= pair_stage[1];
+        luma_write_data <= luma_behind;
+      end
       for (int i = 0; i < 3; i++) begin
-        b_enable[i] <= chroma_write_stage[1] && chroma_head_stage[1] == 2'(i);
-        b_write[i] <= chroma_write_stage[1] && chroma_head_stage[1] == 2'(i);
-        b_read[i] <= 1'b0;
-        if (chroma_write_stage[1]) begin
-          b_addr[i] <= pair_stage[1];
-          b_din[i] <= chroma_behind;
-        end
+        row_write[i] <= chroma_write_stage[1] && chroma_head_stage[1] == 2'(i);
+      end
+      for (int i = 3; i < 6; i++) begin
+        row_write[i] <= 1'b0;
       end
       for (int i = 6; i < STORES; i++) begin
-        b_enable[i] <= luma_write_stage[1] && luma_head_stage[1] == 2'(i - 6);
-        b_write[i] <= luma_write_stage[1] && luma_head_stage[1] == 2'(i - 6);
-        b_read[i] <= 1'b0;
-        if (luma_write_stage[1]) begin
-          b_addr[i] <= pair_stage[1];
-          b_din[i] <= luma_behind;
-        end
+        row_write[i] <= luma_write_stage[1] && luma_head_stage[1] == 2'(i - 6);
       end
     end
   end
@@ -269,7 +286,11 @@ module cup_linestore
     end
   end
 
-  // read selects, decoded one stage early because each drives twenty bits of multiplexer
+  // read selects, decoded one stage early because each drives twenty bits of multiplexer. Tap
+  // t reads store i when the head slot is i - t (mod 3), and luma row d reads store i when the
+  // luma head is i + 1 + d (mod LUMA_STORES), so one register per head value serves them all.
+  logic [2:0] chroma_head_is;
+  logic [LUMA_STORES-1:0] luma_head_is;
   logic [2:0] tap_select [3];
   logic [LUMA_STORES-1:0] luma_select [LUMA_STORES];
   logic [2:0] prv_select0;
@@ -277,28 +298,31 @@ module cup_linestore
 
   always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < 3; t++) begin
-        tap_select[t] <= '0;
-      end
-      for (int d = 0; d < LUMA_STORES; d++) begin
-        luma_select[d] <= '0;
-      end
+      chroma_head_is <= '0;
+      luma_head_is <= '0;
       prv_select0 <= '0;
       prv_select1 <= '0;
     end else begin
-      for (int t = 0; t < 3; t++) begin
-        for (int i = 0; i < 3; i++) begin
-          tap_select[t][i] <= add3(chroma_head_stage[1], 2'(t)) == 2'(i);
-        end
-      end
-      for (int d = 0; d < LUMA_STORES; d++) begin
-        for (int i = 0; i < LUMA_STORES; i++) begin
-          luma_select[d][i] <= luma_slot(luma_head_stage[1], 2'(LUMA_STORES - 1 - d)) == 2'(i);
-        end
-      end
       for (int i = 0; i < 3; i++) begin
+        chroma_head_is[i] <= chroma_head_stage[1] == 2'(i);
         prv_select0[i] <= prv_macro0_stage[1] == 2'(i);
         prv_select1[i] <= prv_macro1_stage[1] == 2'(i);
+      end
+      for (int i = 0; i < LUMA_STORES; i++) begin
+        luma_head_is[i] <= luma_head_stage[1] == 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      for (int i = 0; i < 3; i++) begin
+        tap_select[t][i] = chroma_head_is[(i + 3 - t) % 3];
+      end
+    end
+    for (int d = 0; d < LUMA_STORES; d++) begin
+      for (int i = 0; i < LUMA_STORES; i++) begin
+        luma_select[d][i] = luma_head_is[(i + 1 + d) % LUMA_STORES];
       end
     end
   end
