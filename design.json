@@ -33,7 +33,7 @@
   "bench": {
     "top": "cup_tb",
     "files": ["tb/cup_model_pkg.sv", "tb/cup_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -3,8 +3,6 @@ module cup_tb;
   import cup_pkg::*;
   import cup_model_pkg::*;
 
-  localparam real FAB_PERIOD = 7.5187;
-  localparam real REG_PERIOD = 20.0;
   localparam real VIDEO_START = 1.37;
   localparam real FAB_START = 2.911;
   localparam real REG_START = 5.173;
@@ -101,93 +99,9 @@ module cup_tb;
 
   // clocks, resets and ports
 
+  `include "cup_top_dut.svh"
+
   real video_period;
-  logic clk_video;
-  logic clk_fab;
-  logic clk_reg;
-  logic rst_video_n;
-  logic rst_fab_n;
-  logic rst_reg_n;
-
-  logic [47:0] cur_tdata;
-  logic [3:0] cur_tuser;
-  logic cur_tvalid;
-  logic cur_tlast;
-  wire cur_tready;
-
-  logic [19:0] prv_tdata;
-  logic [3:0] prv_tuser;
-  logic prv_tvalid;
-  logic prv_tlast;
-  wire prv_tready;
-
-  logic [15:0] vec_tdata;
-  logic [2:0] vec_tuser;
-  logic vec_tvalid;
-  logic vec_tlast;
-  wire vec_tready;
-
-  wire [23:0] out_tdata;
-  wire out_tuser;
-  wire out_tvalid;
-  wire out_tlast;
-  logic out_tready;
-
-  logic reg_req;
-  logic reg_we;
-  logic [7:0] reg_addr;
-  logic [31:0] reg_wdata;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
-
-  logic [255:0] fsw_in;
-  wire [255:0] fsw_out;
-
-  logic scan_en;
-  logic scan_mode;
-  logic [8:0] scan_in;
-  wire [8:0] scan_out;
-
-  cup_top dut (
-    .clk_video(clk_video),
-    .clk_fab(clk_fab),
-    .clk_reg(clk_reg),
-    .rst_video_n(rst_video_n),
-    .rst_fab_n(rst_fab_n),
-    .rst_reg_n(rst_reg_n),
-    .cur_tdata(cur_tdata),
-    .cur_tuser(cur_tuser),
-    .cur_tvalid(cur_tvalid),
-    .cur_tlast(cur_tlast),
-    .cur_tready(cur_tready),
-    .prv_tdata(prv_tdata),
-    .prv_tuser(prv_tuser),
-    .prv_tvalid(prv_tvalid),
-    .prv_tlast(prv_tlast),
-    .prv_tready(prv_tready),
-    .vec_tdata(vec_tdata),
-    .vec_tuser(vec_tuser),
-    .vec_tvalid(vec_tvalid),
-    .vec_tlast(vec_tlast),
-    .vec_tready(vec_tready),
-    .out_tdata(out_tdata),
-    .out_tuser(out_tuser),
-    .out_tvalid(out_tvalid),
-    .out_tlast(out_tlast),
-    .out_tready(out_tready),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .fsw_in(fsw_in),
-    .fsw_out(fsw_out),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
 
   // bench state
 
@@ -2094,20 +2008,11 @@ module cup_tb;
     vec_tuser = '0;
     vec_tvalid = 0;
     vec_tlast = 0;
-    out_tready = 1;
-    reg_req = 0;
-    reg_we = 0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    fsw_in = '0;
-    scan_en = 0;
-    scan_mode = 0;
-    scan_in = '0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reports=%d", report_limit)) report_limit = 40;
-    if (!$value$plusargs("period_ns=%f", video_period)) video_period = 9.8765;
+    if (!$value$plusargs("period_ns=%f", video_period)) video_period = VIDEO_PERIOD;
     last_rise[0] = VIDEO_START;
     last_rise[1] = REG_START;
     last_rise[2] = FAB_START;

@@ -2,9 +2,8 @@
 
 module cup_xcheck_tb;
 
-  localparam real VIDEO_PERIOD = 9.8765;
-  localparam real FAB_PERIOD = 7.5187;
-  localparam real REG_PERIOD = 20.0;
+  // ports, with every input but the streams known from power-up
+  `include "cup_top_dut.svh"
 
   // resets at their minimum lengths
   localparam real RESET_START = 50.0;
@@ -29,10 +28,6 @@ module cup_xcheck_tb;
   localparam int REG_TIMEOUT = 8;
 
   // clocks, started apart because they are asynchronous
-  logic clk_video = 1'b0;
-  logic clk_fab = 1'b0;
-  logic clk_reg = 1'b0;
-
   initial begin
     #0.9;
     forever #(VIDEO_PERIOD / 2.0) clk_video = ~clk_video;
@@ -48,95 +43,13 @@ module cup_xcheck_tb;
     forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
   end
 
-  // inputs, all known from power-up
-  logic rst_video_n = 1'b1;
-  logic rst_fab_n = 1'b1;
-  logic rst_reg_n = 1'b1;
-
+  // stimulus state
   logic streams_on = 1'b0;
   int cur_count = 0;
   int prv_count = 0;
   int vec_count = 0;
   int out_count = 0;
   int video_cycle = 0;
-
-  logic [47:0] cur_tdata;
-  logic [3:0] cur_tuser;
-  logic cur_tvalid;
-  logic cur_tlast;
-  logic [19:0] prv_tdata;
-  logic [3:0] prv_tuser;
-  logic prv_tvalid;
-  logic prv_tlast;
-  logic [15:0] vec_tdata;
-  logic [2:0] vec_tuser;
-  logic vec_tvalid;
-  logic vec_tlast;
-  logic out_tready = 1'b1;
-
-  logic reg_req = 1'b0;
-  logic reg_we = 1'b0;
-  logic [7:0] reg_addr = 8'd0;
-  logic [31:0] reg_wdata = 32'd0;
-
-  logic [255:0] fsw_in = '0;
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [8:0] scan_in = '0;
-
-  // outputs
-  wire cur_tready;
-  wire prv_tready;
-  wire vec_tready;
-  wire [23:0] out_tdata;
-  wire out_tuser;
-  wire out_tvalid;
-  wire out_tlast;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
-  wire [255:0] fsw_out;
-  wire [8:0] scan_out;
-
-  cup_top dut (
-    .clk_video(clk_video),
-    .clk_fab(clk_fab),
-    .clk_reg(clk_reg),
-    .rst_video_n(rst_video_n),
-    .rst_fab_n(rst_fab_n),
-    .rst_reg_n(rst_reg_n),
-    .cur_tdata(cur_tdata),
-    .cur_tuser(cur_tuser),
-    .cur_tvalid(cur_tvalid),
-    .cur_tlast(cur_tlast),
-    .cur_tready(cur_tready),
-    .prv_tdata(prv_tdata),
-    .prv_tuser(prv_tuser),
-    .prv_tvalid(prv_tvalid),
-    .prv_tlast(prv_tlast),
-    .prv_tready(prv_tready),
-    .vec_tdata(vec_tdata),
-    .vec_tuser(vec_tuser),
-    .vec_tvalid(vec_tvalid),
-    .vec_tlast(vec_tlast),
-    .vec_tready(vec_tready),
-    .out_tdata(out_tdata),
-    .out_tuser(out_tuser),
-    .out_tvalid(out_tvalid),
-    .out_tlast(out_tlast),
-    .out_tready(out_tready),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .fsw_in(fsw_in),
-    .fsw_out(fsw_out),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
 
   // output samples for the stimulus, taken mid-cycle to stay clear of the
   // clock edge in a zero-delay netlist

@@ -84,7 +84,7 @@ if [ $mode != netlist ]; then
   " > /dev/null 2>&1 || give_up "yosys could not flatten the RTL, see $work/yosys.log"
 fi
 
-iverilog -g2012 -DFUNCTIONAL -s cup_xcheck_tb -o "$work/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL -I tb -s cup_xcheck_tb -o "$work/xcheck.vvp" \
   scripts/xcheck/cup_xcheck_probe.sv scripts/xcheck/cup_xcheck_tb.sv \
   "$design" $sram_models -l "$cell_models" -l "$cell_primitives" \
   > "$work/iverilog.log" 2>&1 || give_up "iverilog could not build the simulation, see $work/iverilog.log"
