@@ -9,7 +9,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 FLOW_COMMON = flow/config.mk flow/common.tcl flow/stage.sh
 
-.PHONY: all synth floorplan scan pdn place stitch cts route final clean
+.PHONY: all synth floorplan scan pdn place stitch cts route repair final clean
 .PHONY: do-synth
 
 all: final
@@ -64,9 +64,13 @@ route: cts
 	  $(BUILD)/7_cts.odb $(SDC_FILE) flow/route.tcl $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/route.tcl
 
-final: route
-	@$(STAGE) 9_final $(BUILD)/final/$(DESIGN_NAME).gds \
-	  $(BUILD)/8_route.odb $(SDC_FILE) flow/finish.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
+repair: route
+	@$(STAGE) 9_repair $(BUILD)/9_repair.odb \
+	  $(BUILD)/8_route.odb $(SDC_FILE) flow/repair.tcl flow/extract.tcl flow/extract_apart.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/repair.tcl
+final: repair
+	@$(STAGE) 10_final $(BUILD)/final/$(DESIGN_NAME).gds \
+	  $(BUILD)/9_repair.odb $(SDC_FILE) flow/finish.tcl flow/extract.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/finish.tcl
 
 # the project's own checks, and the whole sign-off

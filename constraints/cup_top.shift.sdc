@@ -10,6 +10,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_video clk_fab clk_reg}]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the three resets released while it shifts; a reset during
+# shift would clear the chains. Resets are timed in functional mode.
+set_case_analysis 1 [get_ports {rst_video_n rst_fab_n rst_reg_n}]
+
 # neighbours
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -31,7 +35,7 @@ set reg_clock [at_mean_arrival clk_reg]
 set budget 12.0
 
 # clk_video ports, chains 0 to 7
-set inputs [get_ports {cur_tdata* cur_tuser* cur_tvalid cur_tlast prv_tdata* prv_tuser* prv_tvalid prv_tlast vec_tdata* vec_tuser* vec_tvalid vec_tlast out_tready rst_video_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set inputs [get_ports {cur_tdata* cur_tuser* cur_tvalid cur_tlast prv_tdata* prv_tuser* prv_tvalid prv_tlast vec_tdata* vec_tuser* vec_tvalid vec_tlast out_tready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set outputs [get_ports {cur_tready prv_tready vec_tready out_tdata* out_tuser out_tvalid out_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$video_clock -min 0.0 $inputs
 set_input_delay {*}$video_clock -max $budget $inputs
@@ -39,7 +43,7 @@ set_output_delay {*}$video_clock -min 0.0 $outputs
 set_output_delay {*}$video_clock -max $budget $outputs
 
 # clk_reg ports
-set inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n}]
+set inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$reg_clock -min 0.0 $inputs
 set_input_delay {*}$reg_clock -max $budget $inputs
@@ -47,7 +51,7 @@ set_output_delay {*}$reg_clock -min 0.0 $outputs
 set_output_delay {*}$reg_clock -max $budget $outputs
 
 # clk_fab ports, chain 8
-set inputs [get_ports {fsw_in* rst_fab_n scan_in[8]}]
+set inputs [get_ports {fsw_in* scan_in[8]}]
 set outputs [get_ports {fsw_out* scan_out[8]}]
 set_input_delay {*}$fab_clock -min 0.0 $inputs
 set_input_delay {*}$fab_clock -max $budget $inputs

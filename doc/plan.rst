@@ -344,7 +344,10 @@ Line stores
      - write of row ``r`` into the oldest, two clocks behind its read
 
 Each port's address, data and enables come straight from registers, and each
-DOUT bit goes straight into a register, with no logic between. No port reads
+DOUT bit goes straight into a register, with no logic between. Pins that
+always carry the same value share one register: the port A address and enable
+of the five stores read on every row, the port B address and data of each
+write group, and a write port's MEN and WEN. No port reads
 and writes one address in one clock: a write trails the read of its address
 by two clocks on the other port, and a store being written is not read. MEN
 is low while a port is idle. Unused mask bits and every BIST input are tied
@@ -514,14 +517,19 @@ Scan
 ----
 
 Every flop is an sg13g2_sdfrbpq. The chains are stitched by placement after
-global placement: chains 0 to 7 hold the clk_video and clk_reg flops, 403 or
-404 each, with a lockup latch (sg13g2_dllrq_1, clocked by the launching flop's
+global placement: chains 0 to 7 hold the clk_video and clk_reg flops, about
+403 each, with a lockup latch (sg13g2_dllrq_1, clocked by the launching flop's
 clock) wherever a chain passes from one clock to the other, and chain 8 holds
 the 512 bus flops and the two flops of the clk_fab reset synchroniser (514).
-No chain ends on the first stage of a synchroniser. In shift mode scan_mode
-and scan_en are high and all three clocks run at 25 MHz in phase; a chain of
-``L`` flops then shows scan_in at scan_out ``L`` cycles later, since a lockup
-latch adds no cycle.
+The first stage of a synchroniser is placed in its chain directly ahead of
+its second stage, whose scan input then shares the functional net, so that
+the first stage feeds nothing else. A scan hop longer than 300 um gets a
+buffer every 250 um, to keep its wire within the antenna rule.
+
+In shift mode scan_mode and scan_en are high, the three resets are held
+released, and all three clocks run at 25 MHz in phase. A chain of ``L`` flops
+then shows scan_in at scan_out ``L`` cycles later, since a lockup latch adds
+no cycle.
 
 Engineering change for the rule revision
 ----------------------------------------

@@ -32,3 +32,70 @@ proc um { value } {
 proc dbu { value } {
   return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
+
+# setup and hold per clock and corner, into a report and the log; returns the
+# worst setup and hold slack
+proc timing_summary { file label } {
+  puts $file "\n$label"
+  puts $file "clock      corner  setup WNS   setup TNS  hold WNS   hold TNS"
+  set worst_setup ""
+  set worst_hold ""
+  foreach clock [all_clocks] {
+    foreach corner {slow fast} {
+      set figures {}
+      foreach delay {max min} {
+        set worst ""
+        set total 0.0
+        foreach path [find_timing_paths -path_delay $delay -scenes $corner -to $clock \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if { $worst == "" || $slack < $worst } {
+            set worst $slack
+          }
+          if { $slack < 0 } {
+            set total [expr { $total + $slack }]
+          }
+        }
+        lappend figures $worst $total
+      }
+      set line [format "%-10s %-6s %10.3f %11.3f %9.3f %10.3f" [get_name $clock] $corner {*}$figures]
+      puts $file $line
+      puts "$::stage: $line"
+      set worst_setup [expr { $worst_setup == "" ? [lindex $figures 0] : min($worst_setup, [lindex $figures 0]) }]
+      set worst_hold [expr { $worst_hold == "" ? [lindex $figures 2] : min($worst_hold, [lindex $figures 2]) }]
+    }
+  }
+  return [list $worst_setup $worst_hold]
+}
+
+# Antennas that the router left get diodes for two rounds. A net that still
+# breaks the rule is then ripped up and routed again, because its diodes join
+# it above the layer at fault.
+proc antenna_rounds { diode_master drc_report antenna_report } {
+  set block [ord::get_db_block]
+  for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
+    if { $round < 2 } {
+      repair_antennas [$diode_master getName] -iterations 1 -ratio_margin 10
+    } else {
+      set file [open $antenna_report]
+      foreach line [split [read $file] \n] {
+        if { [regexp {^Net: (\S+)} $line match name] } {
+          puts "$::stage: rerouting $name"
+          odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+      }
+      close $file
+    }
+    detailed_route -output_drc $drc_report -or_seed $round -verbose 1
+  }
+}
+
+# routing layers: clocks on the two upper layers, as the tree was built for
+proc routing_setup { } {
+  set_wire_rc -clock -layer Metal4
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock Metal4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+}

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/extract.tcl
+set ::stage final
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/8_route.odb
+load_stage $::env(BUILD_DIR)/9_repair.odb
 
 set block [ord::get_db_block]
 set final $::env(BUILD_DIR)/final
@@ -21,39 +23,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $fill_masters $final/$::env(DESIGN_NAME).v
 
-# extracted timing with the platform's rules, one set for both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final/$::env(DESIGN_NAME).spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $final/$::env(DESIGN_NAME).spef
-}
+# extracted timing at both corners
+extract_corners $final/$::env(DESIGN_NAME)
 
-set summary [open $reports/9_final_timing.txt w]
-puts $summary "clock      corner  setup WNS   setup TNS  hold WNS   hold TNS"
-foreach clock [all_clocks] {
-  foreach corner $::env(CORNERS) {
-    set figures {}
-    foreach delay {max min} {
-      set worst ""
-      set total 0.0
-      foreach path [find_timing_paths -path_delay $delay -scenes $corner -to $clock \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        if { $worst == "" || $slack < $worst } {
-          set worst $slack
-        }
-        if { $slack < 0 } {
-          set total [expr { $total + $slack }]
-        }
-      }
-      lappend figures $worst $total
-    }
-    set line [format "%-10s %-6s %10.3f %11.3f %9.3f %10.3f" [get_name $clock] $corner {*}$figures]
-    puts $summary $line
-    puts "final: $line"
-  }
-}
+set summary [open $reports/10_final_timing.txt w]
+timing_summary $summary "routed, extracted"
 
 # clock arrivals: registers of each clock, and each macro against its registers
 puts $summary "\nclock      registers  late mean  late spread  early mean  early spread"
@@ -129,7 +103,7 @@ set line [format "%d cells, %.0f um2 without fill; %d hold buffers, %.0f um2, %.
 puts $summary "\n$line"
 puts "final: $line"
 close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_final_electrical.rpt
 report_design_area
 
 # picture of the cells without fill, then the GDS with the kit's cell and

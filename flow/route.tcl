@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+set ::stage route
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/7_cts.odb
 
@@ -8,46 +9,7 @@ set reports $::env(BUILD_DIR)/reports
 set diode_master [$db findMaster sg13g2_antennanp]
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-proc timing_summary { file label } {
-  puts $file "\n$label"
-  puts $file "clock      corner  setup WNS   setup TNS  hold WNS   hold TNS"
-  set worst_setup ""
-  set worst_hold ""
-  foreach clock [all_clocks] {
-    foreach corner {slow fast} {
-      set figures {}
-      foreach delay {max min} {
-        set worst ""
-        set total 0.0
-        foreach path [find_timing_paths -path_delay $delay -scenes $corner -to $clock \
-                        -group_path_count 100000 -endpoint_path_count 1] {
-          set slack [get_property $path slack]
-          if { $worst == "" || $slack < $worst } {
-            set worst $slack
-          }
-          if { $slack < 0 } {
-            set total [expr { $total + $slack }]
-          }
-        }
-        lappend figures $worst $total
-      }
-      set line [format "%-10s %-6s %10.3f %11.3f %9.3f %10.3f" [get_name $clock] $corner {*}$figures]
-      puts $file $line
-      puts "route: $line"
-      set worst_setup [expr { $worst_setup == "" ? [lindex $figures 0] : min($worst_setup, [lindex $figures 0]) }]
-      set worst_hold [expr { $worst_hold == "" ? [lindex $figures 2] : min($worst_hold, [lindex $figures 2]) }]
-    }
-  }
-  return [list $worst_setup $worst_hold]
-}
-
-# clocks on the two upper layers, as the tree was built for
-set_wire_rc -clock -layer Metal4
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock Metal4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+routing_setup
 
 # The macro views carry no antenna areas, so the checker cannot see a long
 # wire into a macro input or out of a macro output. A diode goes beside each
@@ -128,25 +90,8 @@ detailed_route -output_drc $reports/8_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
 
-# Antennas that the router left get diodes for two rounds. A net that still
-# breaks the rule is then ripped up and routed again, because its diodes join
-# it above the layer at fault.
+antenna_rounds $diode_master $reports/8_route_drc.rpt $reports/8_route_antenna.rpt
 set antenna_report $reports/8_route_antenna.rpt
-for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
-  if { $round < 2 } {
-    repair_antennas [$diode_master getName] -iterations 1 -ratio_margin 10
-  } else {
-    set file [open $antenna_report]
-    foreach line [split [read $file] \n] {
-      if { [regexp {^Net: (\S+)} $line match name] } {
-        puts "route: rerouting $name"
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-      }
-    }
-    close $file
-  }
-  detailed_route -output_drc $reports/8_route_drc.rpt -or_seed $round -verbose 1
-}
 
 # plain fill, no decap
 filler_placement $fill_masters

@@ -111,10 +111,51 @@ if { $first_stages == 0 } {
 }
 puts "stitch: $first_stages synchroniser first stages"
 
+# A synchroniser's first stage may feed its second stage and nothing else, so
+# it goes into the chain just ahead of that stage, whose scan input it then
+# shares with the functional input. Its partner is the one flop on its Q.
+set partner [dict create]
+foreach inst [concat {*}[dict values $flops]] {
+  if { ![first_stage $inst] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [[lindex $loads 0] getMTerm] == "NULL" || \
+       [[[lindex $loads 0] getMTerm] getName] != "D" } {
+    error "stitch: first stage [$inst getName] drives [llength $loads] pins, not one second stage"
+  }
+  dict set partner [[[lindex $loads 0] getInst] getName] $inst
+}
+proc without_first_stages { insts } {
+  set kept {}
+  foreach inst $insts {
+    if { ![first_stage $inst] } {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+proc with_first_stages { order partner } {
+  set full {}
+  foreach inst $order {
+    if { [dict exists $partner [$inst getName]] } {
+      lappend full [dict get $partner [$inst getName]]
+    }
+    lappend full $inst
+  }
+  return $full
+}
+puts "stitch: [dict size $partner] first stages each go just ahead of their second stage"
+
 # eight chains of clk_video and clk_reg flops in horizontal slices of equal
 # count, and chain 8 of the clk_fab flops
 set mixed {}
-foreach inst [concat [dict get $flops clk_video] [dict get $flops clk_reg]] {
+foreach inst [without_first_stages [concat [dict get $flops clk_video] [dict get $flops clk_reg]]] {
   lappend mixed [list [lindex [location $inst] 1] $inst]
 }
 set mixed [lsort -integer -index 0 $mixed]
@@ -129,7 +170,7 @@ for { set chain 0 } { $chain < $video_chains } { incr chain } {
   lappend chains $members
   set start $end
 }
-lappend chains [dict get $flops clk_fab]
+lappend chains [without_first_stages [dict get $flops clk_fab]]
 
 # Each chain starts and ends in the clock of the most of its flops, because
 # its scan ports are timed against that clock. Flops of another clock go in
@@ -190,15 +231,13 @@ foreach members $chains {
     set order [linsert $order [expr { $after + 1 }] {*}$run]
   }
 
-  if { [first_stage [lindex $order end]] } {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-  }
-  lappend ordered $order
+  lappend ordered [with_first_stages $order $partner]
   lappend port_clocks $main
 }
 
 # stitch: Q to the next SCD, with a lockup latch where the clock changes
 set latches 0
+set hops {}
 set list [open $reports/scan_chains.txt w]
 puts $list "# chain position kind clock instance"
 for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
@@ -219,6 +258,7 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
   $buffer setPlacementStatus PLACED
 
   set previous ""
+  set driver $buffer
   set position 0
   foreach inst $order {
     set clock_net [[$inst findITerm CLK] getNet]
@@ -242,8 +282,11 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
       $tie setPlacementStatus PLACED
       puts $list [format "%d %d latch %s %s" $chain $position [source_port $previous_clock_net] [$latch getName]]
       incr latches
+      lappend hops [list $previous [$latch findITerm D]]
+      set driver $latch
     }
     [$inst findITerm SCD] connect $net
+    lappend hops [list $driver [$inst findITerm SCD]]
     puts $list [format "%d %d flop %s %s" $chain $position $clock [$inst getName]]
     set net [[$inst findITerm Q] getNet]
     if { $net == "NULL" } {
@@ -251,6 +294,7 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
       [$inst findITerm Q] connect $net
     }
     set previous $inst
+    set driver $inst
     incr position
   }
 
@@ -318,6 +362,39 @@ proc trace_chain { block chain } {
   }
 }
 
+# A hop between two chain slices or bus stages can run several hundred um on
+# one layer, which breaks the antenna rule at the scan input. Each hop over
+# 300 um gets a buffer every 250 um along it. A first stage keeps its one load.
+set hop_buffers 0
+foreach hop $hops {
+  lassign $hop source load
+  if { [first_stage $source] } {
+    continue
+  }
+  lassign [location $source] x0 y0
+  lassign [location [$load getInst]] x1 y1
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { $length / [dbu 250] }]
+  if { $length <= [dbu 300] } {
+    continue
+  }
+  set net [$load getNet]
+  $load disconnect
+  for { set step 1 } { $step <= $count } { incr step } {
+    set name scan_hop_$hop_buffers
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr { $x0 + ($x1 - $x0) * $step / ($count + 1) }] \
+      [expr { $y0 + ($y1 - $y0) * $step / ($count + 1) }]
+    $buffer setPlacementStatus PLACED
+    incr hop_buffers
+  }
+  $load connect $net
+}
+puts "stitch: $hop_buffers buffers on long scan hops"
+
 # legalise the new cells and buffer the long scan wires
 detailed_placement
 estimate_parasitics -placement
@@ -352,6 +429,36 @@ for { set chain 0 } { $chain < [llength $ordered] } { incr chain } {
   }
   if { [first_stage [lindex $flops end]] } {
     error "stitch: chain $chain ends on the first stage [[lindex $flops end] getName]"
+  }
+  for { set index 0 } { $index < [llength $flops] } { incr index } {
+    set inst [lindex $flops $index]
+    if { [first_stage $inst] } {
+      set next [lindex $flops [expr { $index + 1 }]]
+      set loads {}
+      set nets [list [[$inst findITerm Q] getNet]]
+      while { [llength $nets] } {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if { [llength [$net getBTerms]] } {
+          lappend loads port
+        }
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set load [$iterm getInst]
+          if { [string match sg13g2_buf_* [[$load getMaster] getName]] } {
+            lappend nets [[$load findITerm X] getNet]
+          } else {
+            lappend loads [$load getName]
+          }
+        }
+      }
+      if { ![dict exists $partner [$next getName]] || [dict get $partner [$next getName]] != $inst || \
+           [lsort -unique $loads] != [list [$next getName]] } {
+        error "stitch: first stage [$inst getName] in chain $chain feeds [lsort -unique $loads], not only its second stage"
+      }
+    }
   }
   foreach end [list [lindex $flops 0] [lindex $flops end]] {
     if { [source_port [[$end findITerm CLK] getNet]] != [lindex $port_clocks $chain] } {
