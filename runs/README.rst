@@ -51,3 +51,13 @@ own parasitics estimates.
      - 0
      - 507,364
      - r2_route.rst
+   * - r3
+     - b2077c3 (RTL 686f845)
+     - final and one whole sign-off run
+     - +0.140
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 510,677
+     - r3_route.rst

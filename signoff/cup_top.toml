@@ -44,12 +44,6 @@ from = ["rst_video_n", "rst_fab_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released by a two-flop synchroniser of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_video_n", "rst_fab_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronisers, so the tester drives every flop's reset from its port and holds it while shifting"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
