@@ -50,7 +50,7 @@ foreach macro [$block getInsts] {
 }
 puts "route: $diodes diodes at macro pins"
 global_connect
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 
 # global route; it stops on overflow
@@ -68,7 +68,7 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.1 -verbose
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
   global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt
   if { $pass == 0 } {
     repair_antennas [$diode_master getName] -iterations 5 -ratio_margin 30
