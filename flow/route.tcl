@@ -11,6 +11,10 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 routing_setup
 
+# The fill over the dead middle-gap sides has guided placement; the resizer
+# legalises its buffers within 240 um and could not get them out of it.
+remove_fillers
+
 # The macro views carry no antenna areas, so the checker cannot see a long
 # wire into a macro input or out of a macro output. A diode goes beside each
 # macro input that a cell drives and beside each gate that a macro drives.
