@@ -489,11 +489,7 @@ the west and east core edges, with their pin edges facing the horizontal band
 that uses them. The upper band holds the current chroma stores and one luma
 store with the interpolator and detector, the lower band the previous chroma
 stores and the other luma store with the compensated fetch. The blend, the
-register file and the output buffer sit in the middle gap, in its central
-part: no macro pin faces the middle gap beside the macro columns, so a net
-from there to a band must run round a macro. Those two side parts are filled
-with fixed fill cells before placement, except a 100 um strip along the core
-edge for the cells of the pins there. The frame-store bus
+register file and the output buffer sit in the middle gap. The frame-store bus
 crosses in a central channel on Metal2 and Metal4, with its first stage at two
 thirds and its second at one third of the core height, so each of the three
 segments is about 900 um. Metal5 runs horizontally and carries the power

@@ -92,13 +92,6 @@ export GRID_TOPMETAL1_PITCH = 75.6
 
 # placement
 export PLACE_DENSITY = 0.60
-# width kept along the core edge in a gap between macros with no pins
-export DEAD_GAP_EDGE_STRIP = 100
-# legaliser reach in um; a cell put over the dead-gap fill travels out of it
-export DPL_MAX_DISPLACEMENT = 600 400
-# global routing used 16% of its tracks with no overflow in run r3, and the
-# routability mode diverged (GPL-0305) once the dead gaps were blocked
-export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export FLOP_PADDING_SITES = 1
 export REPAIR_SLEW_MARGIN = 20

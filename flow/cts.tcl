@@ -158,7 +158,7 @@ dict for {name net} $taps {
 }
 puts "cts: trees for $tree_nets"
 
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 clock_tree_synthesis -clk_nets [join $tree_nets] \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
@@ -489,10 +489,10 @@ foreach clock {clk_video clk_reg} {
 puts "cts: $chained buffers lengthen the trees"
 
 # legalise the tree, and trim the leads again where it moved them
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 estimate_parasitics -placement
 if { [trim_leads $macros] > 0 } {
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  detailed_placement
   estimate_parasitics -placement
 }
 
@@ -520,7 +520,7 @@ foreach inst [$block getInsts] {
 }
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -602,7 +602,7 @@ set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![$master isBlock] && ![string match sg13g2_fill_* [$master getName]] } {
+  if { ![$master isBlock] } {
     set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
     incr cell_count
   }

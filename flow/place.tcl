@@ -144,72 +144,8 @@ foreach macro [$block getInsts] {
 puts "place: [dict size $pin_registers] pin registers beside macro pins,\
   [dict size $shared_registers] registers shared by several macros left to the placer"
 
-# A gap between two macros of a side column whose pins both face away is a
-# dead end: a net from there to a band must run round a macro, which the
-# placer does not see. Such a gap is filled with fixed fill cells beyond a
-# strip along the core edge, which keeps the cells of the pins there. A
-# placement blockage does the same for the legaliser, but the global placer
-# then takes it from the free area of the bus-stage regions and diverges.
-set gap_fill [[ord::get_db] findMaster sg13g2_fill_8]
-set edge_strip [dbu $::env(DEAD_GAP_EDGE_STRIP)]
-set columns {}
-foreach macro [$block getInsts] {
-  if { [[$macro getMaster] isBlock] } {
-    dict lappend columns [[$macro getBBox] xMin] $macro
-  }
-}
-set blockages 0
-dict for {column macros} $columns {
-  set macros [lsort -command {apply {{a b} {
-    expr { [[$b getBBox] yMin] - [[$a getBBox] yMin] }
-  }}} $macros]
-  for { set index 0 } { $index < [llength $macros] - 1 } { incr index } {
-    set upper [lindex $macros $index]
-    set lower [lindex $macros [expr { $index + 1 }]]
-    if { [$upper getOrient] != "MX" || [$lower getOrient] != "R0" } {
-      continue
-    }
-    set upper_box [$upper getBBox]
-    set lower_box [$lower getBBox]
-    if { [$upper_box xMin] - [$core xMin] < [$core xMax] - [$upper_box xMax] } {
-      set x0 [expr { [$core xMin] + $edge_strip }]
-      set x1 [expr { [$upper_box xMax] + $halo }]
-    } else {
-      set x0 [expr { [$upper_box xMin] - $halo }]
-      set x1 [expr { [$core xMax] - $edge_strip }]
-    }
-    set y0 [expr { [$lower_box yMax] + $halo }]
-    set y1 [expr { [$upper_box yMin] - $halo }]
-    set fills 0
-    foreach row [$block getRows] {
-      lassign [$row getOrigin] row_x row_y
-      if { $row_y < $y0 || $row_y + $row_height > $y1 } {
-        continue
-      }
-      set first [expr { max($x0, $row_x) }]
-      set first [expr { $row_x + (($first - $row_x + $site_width - 1) / $site_width) * $site_width }]
-      set fill_width [$gap_fill getWidth]
-      for { set x $first } { $x + $fill_width <= min($x1, [[$row getBBox] xMax]) } { incr x $fill_width } {
-        set fill [odb::dbInst_create $block $gap_fill dead_gap_fill_${blockages}_$fills]
-        $fill setOrient [$row getOrient]
-        $fill setLocation $x $row_y
-        $fill setPlacementStatus FIRM
-        incr fills
-      }
-    }
-    puts "place: dead gap [um $x0] [um $y0] [um $x1] [um $y1], $fills fill cells"
-    incr blockages
-  }
-}
-if { $blockages != 2 } {
-  error "place: $blockages dead gaps found, the floorplan has two"
-}
-
 # global placement
-set gpl_args [list -density $::env(PLACE_DENSITY)]
-if { $::env(GPL_ROUTABILITY_DRIVEN) } {
-  lappend gpl_args -routability_driven
-}
+set gpl_args [list -density $::env(PLACE_DENSITY) -routability_driven]
 if { $::env(GPL_TIMING_DRIVEN) } {
   lappend gpl_args -timing_driven
 }
@@ -224,15 +160,15 @@ buffer_ports
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # legalisation
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies
 
-# every flop keeps a free site on its right; fill is removed for any ECO
+# every flop keeps a free site on its right
 set row_cells {}
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] && ![string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+  if { ![[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
     dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
   }
@@ -327,7 +263,7 @@ foreach inst [$block getInsts] {
   set area [expr { double([$master getWidth]) * [$master getHeight] / $scale }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
-  } elseif { ![string match sg13g2_fill_* [$master getName]] } {
+  } else {
     set cell_area [expr { $cell_area + $area }]
     incr cell_count
     if { [string match sg13g2_buf_* [$master getName]] } {

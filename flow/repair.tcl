@@ -53,186 +53,171 @@ proc clock_slews { limit } {
 }
 
 set summary [open $reports/9_repair.txt w]
+extract_apart $::env(BUILD_DIR)/8_route.odb $::env(BUILD_DIR)/9_repair_before
+lassign [timing_summary $summary "routed, extracted, before repair"] setup hold
+set electrical [electrical_count]
+puts $summary "electrical violations $electrical"
+
+# every cell as it stands
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock pins over 0.14 ns at the slow corner get a buffer of their own beside
+# them, fed from the same net: the bar is 0.15 ns at the typical corner, where
+# clock-pin slews read about 0.9 times the slow corner's. The few registers
+# behind it arrive about 0.1 ns later, which timing repair then sees.
+set clock_buffer [$db findMaster sg13g2_buf_8]
 set clock_fixes 0
-set antenna_fixes 0
-set antenna_report $reports/8_route_antenna.rpt
-set database $::env(BUILD_DIR)/8_route.odb
-
-# Each round reads extraction of the database as it stands. A second round
-# mends what the first one's new wires broke.
-for { set round 1 } { $round <= 2 } { incr round } {
-  if { $round > 1 } {
-    set database $::env(BUILD_DIR)/9_repair_round[expr { $round - 1 }].odb
-    write_db $database
+dict for {net_name loads} [clock_slews 0.14] {
+  set net [$block findNet $net_name]
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [[[lindex $load 0] getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend xs $x
+    lappend ys $y
   }
-  extract_apart $database $::env(BUILD_DIR)/9_repair_before$round
-  lassign [timing_summary $summary "round $round, routed and extracted"] setup hold
-  set electrical [electrical_count]
-  puts $summary "electrical violations $electrical"
-  if { $round > 1 && $electrical == 0 && $setup >= 0 && $hold >= 0 } {
-    break
-  }
-
-  # every cell as it stands
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-
-  # Clock pins over 0.14 ns at the slow corner get a buffer of their own beside
-  # them, fed from the same net: the bar is 0.15 ns at the typical corner, where
-  # clock-pin slews read about 0.9 times the slow corner's. The few registers
-  # behind it arrive about 0.1 ns later, which timing repair then sees.
-  set clock_buffer [$db findMaster sg13g2_buf_8]
-  dict for {net_name loads} [clock_slews 0.14] {
-    set net [$block findNet $net_name]
-    set xs {}
-    set ys {}
-    foreach load $loads {
-      set box [[[lindex $load 0] getInst] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      lappend xs $x
-      lappend ys $y
-    }
-    set name clock_slew_$clock_fixes
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    foreach load $loads {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    $buffer setLocation [expr { round([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
-      [expr { round([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
-    $buffer setPlacementStatus PLACED
-    puts $summary "clock slew: [llength $loads] pins of $net_name behind $name"
-    incr clock_fixes
-  }
-
-  # A gate that the router left on a long Metal2 piece gets a buffer of
-  # sg13g2_buf_16 ahead of it, whose input has 6.4 times its gate area.
-  set antenna_buffer [$db findMaster sg13g2_buf_16]
-  set net_name ""
-  set file [open $antenna_report]
-  foreach line [split [read $file] \n] {
-    if { [regexp {^Net: (\S+)} $line match net_name] } {
-      continue
-    }
-    if { $net_name == "" || ![regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line match inst_name pin_name] } {
-      continue
-    }
-    set net [$block findNet $net_name]
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set name antenna_gate_$antenna_fixes
-    set buffer [odb::dbInst_create $block $antenna_buffer $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
+  set name clock_slew_$clock_fixes
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  foreach load $loads {
+    set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $new_net
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts $summary "antenna: $inst_name/$pin_name on $net_name behind $name"
-    incr antenna_fixes
   }
-  close $file
-
-  # unchanged cells stay where they are; new and resized ones are legalised
-  foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-
-  # scan_en is free for the electrical and hold repairs, so that its tree and
-  # the shift paths are mended too, and held low for setup as in use
-  unset_case_analysis $scan_enable
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 $scan_enable
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-  unset_case_analysis $scan_enable
-  repair_timing -hold -hold_margin 0.05 -verbose
-  set_case_analysis 0 $scan_enable
-
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] } {
-      incr added
-      $inst setPlacementStatus PLACED
-    } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
-      incr resized
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] } {
-      $inst setPlacementStatus [lindex [dict get $before $name] 4]
-    }
-  }
-  check_placement -verbose
-
-  # nets whose pins changed or moved are routed again
-  set moved [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] || [lrange [dict get $before $name] 0 3] != \
-           [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
-      dict set moved $name 1
-    }
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins [net_pins $net]
-    set changed [expr { ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins }]
-    foreach iterm [$net getITerms] {
-      if { [dict exists $moved [[$iterm getInst] getName]] } {
-        set changed 1
-      }
-    }
-    if { $changed } {
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr rerouted
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/9_repair_congestion.rpt
-  puts "repair: round $round, $added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
-  puts $summary "round $round: $added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
-
-  detailed_route -output_drc $reports/9_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
-  antenna_rounds $diode_master $reports/9_repair_drc.rpt $reports/9_repair_antenna.rpt
-  set antenna_report $reports/9_repair_antenna.rpt
-
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
+  $buffer setLocation [expr { round([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
+    [expr { round([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+  $buffer setPlacementStatus PLACED
+  puts $summary "clock slew: [llength $loads] pins of $net_name behind $name"
+  incr clock_fixes
 }
+
+# A gate that the router left on a long Metal2 piece gets a buffer of
+# sg13g2_buf_16 ahead of it, whose input has 6.4 times its gate area.
+set antenna_buffer [$db findMaster sg13g2_buf_16]
+set antenna_fixes 0
+set net_name ""
+set file [open $reports/8_route_antenna.rpt]
+foreach line [split [read $file] \n] {
+  if { [regexp {^Net: (\S+)} $line match net_name] } {
+    continue
+  }
+  if { $net_name == "" || ![regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line match inst_name pin_name] } {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set name antenna_gate_$antenna_fixes
+  set buffer [odb::dbInst_create $block $antenna_buffer $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts $summary "antenna: $inst_name/$pin_name on $net_name behind $name"
+  incr antenna_fixes
+}
+close $file
+
+# unchanged cells stay where they are; new and resized ones are legalised
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# scan_en is free for the electrical and hold repairs, so that its tree and
+# the shift paths are mended too, and held low for setup as in use
+unset_case_analysis $scan_enable
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $scan_enable
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 $scan_enable
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr added
+    $inst setPlacementStatus PLACED
+  } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    incr resized
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    $inst setPlacementStatus [lindex [dict get $before $name] 4]
+  }
+}
+check_placement -verbose
+
+# nets whose pins changed or moved are routed again
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lrange [dict get $before $name] 0 3] != \
+         [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set pins [net_pins $net]
+  set changed [expr { ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $moved [[$iterm getInst] getName]] } {
+      set changed 1
+    }
+  }
+  if { $changed } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/9_repair_congestion.rpt
+puts "repair: $added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
+puts $summary "repair: $added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
+
+detailed_route -output_drc $reports/9_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
+antenna_rounds $diode_master $reports/9_repair_drc.rpt $reports/9_repair_antenna.rpt
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
 
 write_db $::env(BUILD_DIR)/9_repair.odb
 extract_corners $::env(BUILD_DIR)/9_repair

@@ -11,10 +11,6 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 routing_setup
 
-# The fill over the dead middle-gap sides has guided placement; the resizer
-# legalises its buffers within 240 um and could not get them out of it.
-remove_fillers
-
 # The macro views carry no antenna areas, so the checker cannot see a long
 # wire into a macro input or out of a macro output. A diode goes beside each
 # macro input that a cell drives and beside each gate that a macro drives.
@@ -54,7 +50,7 @@ foreach macro [$block getInsts] {
 }
 puts "route: $diodes diodes at macro pins"
 global_connect
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 check_placement -verbose
 
 # global route; it stops on overflow
@@ -72,7 +68,7 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.1 -verbose
   global_route -start_incremental
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  detailed_placement
   global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt
   if { $pass == 0 } {
     repair_antennas [$diode_master getName] -iterations 5 -ratio_margin 30

@@ -396,10 +396,10 @@ foreach hop $hops {
 puts "stitch: $hop_buffers buffers on long scan hops"
 
 # legalise the new cells and buffer the long scan wires
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 estimate_parasitics -placement
 repair_design
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 check_placement -verbose
 
 # chains as stitched, a lockup latch of the launching clock at each change,
