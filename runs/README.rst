@@ -61,3 +61,13 @@ own parasitics estimates.
      - 0
      - 510,677
      - r3_route.rst
+   * - r5
+     - d8f9a47 (RTL 686f845), returned to r3's flow in dc2a8ed
+     - final, no sign-off run
+     - +0.380
+     - 0
+     - -0.016
+     - 0
+     - 0
+     - 521,729
+     - r5_fill.rst
