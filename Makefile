@@ -86,6 +86,21 @@ checks: final
 	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/targets_bad.odb $(OPENROAD) tests/cases/targets_delay_cell.tcl
 	! CHECK_DESIGN=$(BUILD)/targets_bad.odb $(OPENROAD) scripts/targets.tcl
 	CHECK_DESIGN=$(BUILD)/5_place.odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DESIGN=$(BUILD)/5_place.odb BAD_DEF=$(BUILD)/outline_moved.def $(OPENROAD) tests/cases/floorplan_outline_moved.tcl
+	! CHECK_DESIGN=$(BUILD)/outline_moved.def CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/outline_moved.log
+	grep '^FAIL outline: ' $(BUILD)/outline_moved.log
+	tests/cases/eco_kit_bad/run.sh
+	! CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl > $(BUILD)/banned_frozen.log
+	grep '^FAIL banned_cells: ' $(BUILD)/banned_frozen.log
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run, which
+# later runs are compared with; commit the file after such a run
+SIGNOFF_FLAGS =
 
 signoff: checks
-	signoff run signoff/$(DESIGN_NAME).toml
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+
+# the rule revision: a revised kit built from the installed one
+.PHONY: eco-kit
+eco-kit:
+	$(or $(PYTHON_EXE),python3) eco/revise_kit.py $(PROJECT_DIR)/build/eco_kit

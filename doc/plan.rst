@@ -442,49 +442,76 @@ data can hold through a stall only if the macro is not clocked.
 Cell budget
 -----------
 
+The counts below are measured by module, from a synthesis with the hierarchy
+kept (GUIDE_ROWS = 3, ABC buffers included). The flat synthesis that the flow
+uses merges a little across modules and gives 24,841 cells. Placement adds port and repair buffers and tie
+cells (29,055 placed cells), the clock trees bring 31,193, and hold and
+electrical repair after routing 32,052 (run r3).
+
 .. list-table::
    :header-rows: 1
 
    * - unit
      - module
-     - cells (planned)
+     - cells after synthesis
    * - line-store control
      - cup_linestore, cup_sram_2p (x8)
-     - 3,000
+     - 1,869
    * - detector
      - cup_detect
-     - 3,500
+     - 2,035
    * - compensated fetch
      - cup_mcfetch
-     - 5,000
+     - 2,955
    * - vertical interpolator
      - cup_vinterp
-     - 5,500
+     - 3,228
    * - blend
      - cup_blend
-     - 9,000
+     - 4,999
+   * - release buffer
+     - cup_release
+     - 5,555
    * - streams and output
-     - cup_stream_in, cup_skid
-     - 1,000
-   * - register port
-     - cup_regs
-     - 1,500
+     - cup_stream_in (x3), cup_skid
+     - 1,414
+   * - register port and settings
+     - cup_regs, cup_field_ctrl
+     - 1,941
    * - frame-store bus
      - cup_fabric_pipe
-     - 1,100
+     - 512
    * - glue
-     - cup_clock_gate, cup_sync, cup_reset_sync
-     - 500
+     - cup_top, cup_reset_sync, store clock gate
+     - 1,085
+   * - total
+     -
+     - 25,593
+
+The plan had 30,100 cells, with 9,000 for the blend and the release buffer
+together, 5,500 for the interpolator and 5,000 for the compensated fetch.
+They came out at 10,554, 3,228 and 2,955.
 
 GUIDE_ROWS in cup_pkg (2 to 4) sets the guide window height and the number of
-luma stores (``G - 1``). It was set after the first synthesis to come nearest
-31,000 placed cells (Implementation record below).
+luma stores (``G - 1``). It stays at 3, because the specification fixes eight
+macros (three current, three previous and two luma stores), which only
+GUIDE_ROWS = 3 gives. Measured at 2 and 4, synthesis gives 24,452 and 25,208
+cells, so the guide window moves the cell count by about 1.5% a row and the
+macro count by one.
 
 Floorplan
 ---------
 
 The outline is 1.3 times taller than wide at 50% utilisation, counting cells
-and macros over the core. The macros sit in two columns of four, flush with
+and macros over the core. It was derived once from the frozen netlist, whose
+cells take 369,994 um2 once the synthesis buffers are removed and whose eight
+macros of 685.49 x 385.37 um take 2,113,338 um2. Over 50% that gives a core of
+4,966,665 um2, or 1954.61 x 2541.00 um at the aspect ratio, which rounds up to
+whole sites (0.48 um) and rows (3.78 um) as 1955.04 x 2543.94 um. A margin of
+10 um, rounded the same way to 10.08 and 11.34 um, gives a die of
+1975.20 x 2566.62 um. The flow's settings hold these two boxes, so no later
+netlist moves them, and the floorplan stage reports the utilisation that a
+netlist gives in them (49.93% for the frozen one). The macros sit in two columns of four, flush with
 the west and east core edges, with their pin edges facing the horizontal band
 that uses them. The upper band holds the current chroma stores and one luma
 store with the interpolator and detector, the lower band the previous chroma
@@ -507,11 +534,54 @@ that are the block's supply pins. TopMetal2 stays empty.
 Clock plan
 ~~~~~~~~~~
 
+Each clock enters at the middle of the west edge and has trees of its own
+below the port and below each clock gate, built by the tree builder with
+clusters of at most eight sinks, since the library's fanout limit is 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree
+     - sinks
+   * - clk_video
+     - port tree, the datapath registers
+     - 2,368
+   * - clk_video
+     - linestore.store_gate, the store registers and the macro branch
+     - 481 and 16 macro clock pins
+   * - clk_video
+     - regs.gate_pending, regs.gate_status_hold, field_ctrl.settings_gate
+     - 49, 70 and 49
+   * - clk_reg
+     - port tree, and regs.gate_config_hold
+     - 163 and 50
+   * - clk_fab
+     - trunk of five sg13g2_buf_16 and one tap per bus stage
+     - 514
+
 Macro read data arrives 7.41 to 7.55 ns after the macro clock at the slow
 corner, and the macro inputs need up to 1.03 ns of hold. The macro clock pins
-are therefore taken from an upper level of the clk_video tree, 0.6 to 0.9 ns
-ahead of the registers beside them. The clk_fab trunk is built by script with
-wide repeater spacing so that its insertion delay stays under 2.7 ns.
+are therefore taken off the store gate's net before the tree is built and
+hung on a branch of their own: a buffer for each macro column, one for each
+half column and a leaf beside each macro. The store registers' tree is then
+lengthened until the macros lead the registers beside them by 0.6 to 0.9 ns.
+In run r3 the leads were 0.83 to 0.90 ns at the slow corner.
+
+The other trees of clk_video are lengthened to meet the store registers
+0.15 ns late. A read register launches the macro data into the datapath, which
+gains those 0.15 ns, and the paths from the datapath into the store write
+registers lose them, which they can spare. In run r3 the store registers'
+mean arrival was 2.53 ns after the tree was built (slow corner, placement
+parasitics), and the other trees' 2.65 to 2.70 ns. The two trees of clk_reg
+are lengthened to meet at the later one.
+
+The clk_fab trunk is built by script before the other trees: repeaters about
+every 400 um from the pin east along the middle gap to the channel, then
+north and south to a tap two rows outside each bus stage. Each tap then gets
+a tree of its own, and the reset synchroniser of clk_fab takes the nearer tap.
+The wide spacing keeps its insertion delay under 2.7 ns (1.118 ns extracted in
+run r3).
 
 Scan
 ----
@@ -534,7 +604,24 @@ no cycle.
 Engineering change for the rule revision
 ----------------------------------------
 
-The frozen design is prepared for the rule revision that bans drive-1 flops
-and the delay cells: every flop has one free site beside it, sdfbbp_1 is
-never used, and macro input hold comes from the early macro clock rather than
-from delay cells.
+The rule revision bans, by name, the cells whose layouts fail its tightened
+gate-to-contact rule. These are the drive-1 flip-flops sg13g2_dfrbp_1,
+sg13g2_dfrbpq_1, sg13g2_sdfrbp_1, sg13g2_sdfrbpq_1 and sg13g2_sdfbbp_1, and
+the delay cells sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and
+sg13g2_dlygate4sd3_1. The lockup latch sg13g2_dllrq_1 and the clock gate
+sg13g2_slgcp_1 are not flip-flops and stay allowed. The revision also raises
+the capacitance of Metal2 to Metal5 by 8%, to ground, fringe and coupling
+alike, while resistance and the other layers stay as they were.
+
+The frozen design is prepared for it. Every flop has one free site beside it,
+so that its drive-2 form (one site wider) fits in place, sdfbbp_1 is never
+used, and macro input hold comes from the early macro clock rather than from
+delay cells. The change is made by ECO on the frozen routed database and
+signed off as its own level, cup_top_eco. It starts from a revised kit built
+by script from the installed one. In its Liberty for the slow, typical and
+fast corners the banned cells are marked dont_use rather than removed, so the
+frozen instances can still be read and timed but no tool can add a new one.
+Its layer RC for the flow and its extraction rules for sign-off carry the
+Metal2 to Metal5 capacitance times 1.08. The SRAM views are those of the kit.
+The ECO leaves no banned instance, moves no macro, pin or outline, and adds,
+removes or resizes under 25% of the frozen design's instances.

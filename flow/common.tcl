@@ -99,3 +99,19 @@ proc routing_setup { } {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 }
+
+# a buffer on net that takes over the given loads, placed at x y
+proc buffer_loads { master net name loads x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

@@ -54,7 +54,10 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 10
+# outline fixed at RTL freeze: 50% of the frozen netlist's cells and macros,
+# 1.3 times taller than wide, 10 um margin, on whole sites and rows
+export DIE_AREA = 0 0 1975.20 2566.62
+export CORE_AREA = 10.08 11.34 1965.12 2555.28
 export MACRO_HALO = 20
 export MACRO_WEST = C0 C1 P0 P1
 export MACRO_EAST = C2 L0 L1 P2

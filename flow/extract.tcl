@@ -1,5 +1,6 @@
 # The kit's extraction rules give nominal capacitance; the slow corner takes
-# it 12% higher and the fast corner 12% lower. Extraction reorders the wires
+# it 12% higher and the fast corner 12% lower. Each adjust_rc scales the
+# extracted values, not the last adjusted ones. Extraction reorders the wires
 # of some nets into shapes that the router then refuses, so a database that
 # is routed again must be extracted in another session.
 proc extract_corners { prefix } {
@@ -8,7 +9,7 @@ proc extract_corners { prefix } {
   write_spef $prefix.spef
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $prefix.slow.spef
-  adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $prefix.fast.spef
   read_corners $prefix
 }

@@ -52,32 +52,22 @@ set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set macro_area [expr { [llength $macros] * $macro_width * $macro_height }]
 
-# core from utilisation and aspect ratio, rounded up to whole sites and rows
-set utilisation [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr { ($cell_area + $macro_area) / $utilisation }]
-set core_width [expr { sqrt($core_area / $aspect) }]
-set core_width [expr { ceil($core_width / $site_width) * $site_width }]
-set core_height [expr { ceil($core_width * $aspect / $row_height) * $row_height }]
-set margin_x [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
-set margin_y [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
-set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
+# outline fixed at RTL freeze, derived in the plan from the frozen netlist
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr { $core_x1 - $core_x0 }]
+set core_height [expr { $core_y1 - $core_y0 }]
+set utilisation [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 
 puts "floorplan: $synth_cells cells from synthesis, $cell_count after buffer removal"
 puts [format "floorplan: cell area %.0f um2, %d macros of %.2f x %.2f um = %.0f um2" \
   $cell_area [llength $macros] $macro_width $macro_height $macro_area]
-puts [format "floorplan: core area (%.0f + %.0f) / %.2f = %.0f um2" \
-  $cell_area $macro_area $utilisation $core_area]
-puts [format "floorplan: width sqrt(%.0f / %.2f) = %.2f um, height %.2f x %.2f = %.2f um" \
-  $core_area $aspect [expr { sqrt($core_area / $aspect) }] $aspect [expr { sqrt($core_area / $aspect) }] \
-  [expr { sqrt($core_area * $aspect) }]]
-puts [format "floorplan: core %.2f x %.2f um (sites of %.2f, rows of %.2f), die %.2f x %.2f um" \
-  $core_width $core_height $site_width $row_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.2f%%" \
+  $core_width $core_height [expr { $die_x1 - $die_x0 }] [expr { $die_y1 - $die_y0 }] [expr { 100 * $utilisation }]]
 
 initialize_floorplan \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]] \
+  -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
   -site [$site getName]
 
 # tracks on the cell grid: 0.48 across and 0.42 up on every signal layer
@@ -218,7 +208,7 @@ set pin_length [expr { max(2 * $pin_width, ceil([$vertical_layer getArea] / $pin
 set x $bus_x0
 foreach port_in $bus_in port_out $bus_out {
   place_pin -pin_name $port_in -layer $::env(PIN_LAYER_VERTICAL) \
-    -location [list $x [expr { $die_height - $pin_length / 2 }]] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    -location [list $x [expr { $die_y1 - $pin_length / 2 }]] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
   place_pin -pin_name $port_out -layer $::env(PIN_LAYER_VERTICAL) \
     -location [list $x [expr { $pin_length / 2 }]] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
   set x [expr { $x + $bus_pitch }]

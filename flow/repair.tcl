@@ -93,19 +93,9 @@ dict for {net_name loads} [clock_slews 0.14] {
     lappend ys $y
   }
   set name clock_slew_$clock_fixes
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $new_net
-  foreach load $loads {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  $buffer setLocation [expr { round([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
-    [expr { round([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
-  $buffer setPlacementStatus PLACED
+  set buffer [buffer_loads $clock_buffer $net $name [lmap load $loads { lindex $load 0 }] \
+    [expr { round([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { round([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
   puts $summary "clock slew: [llength $loads] pins of $net_name behind $name"
   incr clock_fixes
 }
@@ -129,14 +119,7 @@ foreach line [split [read $file] \n] {
     continue
   }
   set name antenna_gate_$antenna_fixes
-  set buffer [odb::dbInst_create $block $antenna_buffer $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $new_net
-  $iterm disconnect
-  $iterm connect $new_net
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
+  buffer_loads $antenna_buffer $net $name [list $iterm] {*}[[$iterm getInst] getLocation]
   puts $summary "antenna: $inst_name/$pin_name on $net_name behind $name"
   incr antenna_fixes
 }

@@ -39,7 +39,7 @@ set core [$floorplan getCoreArea]
 set core_area [expr { [um $floorplan [$core dx]] * [um $floorplan [$core dy]] }]
 set utilisation [expr { 100.0 * $area / $core_area }]
 item utilisation [expr { abs($utilisation - 50.0) <= 0.5 && [setting CORE_UTILIZATION] == 50 }] \
-  [format "%.2f%% at the floorplan (target 50, setting %s)" $utilisation [setting CORE_UTILIZATION]]
+  [format "%.2f%% of the fixed core at the floorplan (outline derived at %s%%)" $utilisation [setting CORE_UTILIZATION]]
 
 # placed design
 set design $::env(CHECK_DESIGN)
@@ -60,6 +60,19 @@ set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set die [$block getDieArea]
+
+# outline against the fixed boxes of the settings
+set outline {}
+foreach name {DIE_AREA CORE_AREA} box [list $die $core] {
+  set built [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.2f [um $block $value] }]
+  set fixed [lmap value [setting $name] { format %.2f $value }]
+  if { $built != $fixed } {
+    lappend outline "$name is $built in the design, $fixed in the settings"
+  }
+}
+item outline [expr { [llength $outline] == 0 }] \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um %s" [um $block [$die dx]] [um $block [$die dy]] \
+    [um $block [$core dx]] [um $block [$core dy]] [join $outline {; }]]
 
 set aspect [expr { double([$core dy]) / [$core dx] }]
 item aspect_ratio [expr { abs($aspect - 1.3) <= 0.013 && [setting CORE_ASPECT_RATIO] == 1.3 }] \

@@ -103,3 +103,10 @@ max = 1500
 [[goal]]
 figure = "bench_latency_clocks"
 max = 20
+
+# outline fixed at RTL freeze: die 1975.20 x 2566.62 um (core 1955.04 x 2543.94 um,
+# 1.3 times taller than wide, 50% utilisation of cells and macros at the frozen netlist)
+[[goal]]
+figure = "die_area_um2"
+min = 5069000
+max = 5070200
