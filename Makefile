@@ -89,6 +89,9 @@ checks: final
 	CHECK_DESIGN=$(BUILD)/5_place.odb BAD_DEF=$(BUILD)/outline_moved.def $(OPENROAD) tests/cases/floorplan_outline_moved.tcl
 	! CHECK_DESIGN=$(BUILD)/outline_moved.def CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/outline_moved.log
 	grep '^FAIL outline: ' $(BUILD)/outline_moved.log
+	CHECK_DESIGN=$(BUILD)/5_place.odb BAD_DEF=$(BUILD)/pin_moved.def $(OPENROAD) tests/cases/floorplan_pin_moved.tcl
+	! CHECK_DESIGN=$(BUILD)/pin_moved.def $(OPENROAD) scripts/check_pin_table.tcl > $(BUILD)/pin_table_moved.log
+	grep '^FAIL pin_table: 1 row differs, first cur_tvalid' $(BUILD)/pin_table_moved.log
 	tests/cases/eco_kit_bad/run.sh
 	! CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl > $(BUILD)/banned_frozen.log
 	grep '^FAIL banned_cells: ' $(BUILD)/banned_frozen.log
@@ -99,6 +102,15 @@ SIGNOFF_FLAGS =
 
 signoff: checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+
+# hand-off views of each level, none of them committed
+.PHONY: handoff
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
+
+handoff: final
+	flow/handoff.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME)
+	rm -rf $(PROJECT_DIR)/build/handoff_damaged
+	tests/cases/handoff_damaged.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME) $(PROJECT_DIR)/build/handoff_damaged
 
 # the rule revision: a revised kit built from the installed one
 .PHONY: eco-kit

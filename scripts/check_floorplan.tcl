@@ -360,6 +360,12 @@ item banned_cells [expr { [llength $banned] == 0 && !$allowed }] \
 item scan_flops [expr { [setting SCAN_FLOP] == "sg13g2_sdfrbpq_1" && [llength $plain] == 0 }] \
   "[llength $plain] flops other than $scan_family [lrange $plain 0 4]"
 
+# pin order against the committed table
+set status [catch { exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] check_pin_table.tcl] 2>@1 } output]
+set verdict [lindex [regexp -all -inline -line {^(?:pass|FAIL) pin_table: .*$} $output] end]
+item pin_table [expr { $status == 0 && [string match "pass *" $verdict] }] \
+  [expr { $verdict == "" ? "no verdict from scripts/check_pin_table.tcl" : [regsub {^\S+ pin_table: } $verdict {}] }]
+
 puts "floorplan: $passed passed, $failed failed"
 if { $failed > 0 } {
   exit 1
