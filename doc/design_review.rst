@@ -87,7 +87,7 @@ is still open.
        at the middle of the west edge and the stages at one and two thirds of
        the height.
      - scripts/targets.tcl and the clock tree report (clk_fab insertion
-       1.437 ns in r1; 1.118 ns extracted in r3)
+       1.437 ns in r1; 1.506 ns extracted in r3)
    * - R9
      - After a change of source format the previous field is sited in the old
        format for a whole field.

@@ -580,7 +580,7 @@ The clk_fab trunk is built by script before the other trees: repeaters about
 every 400 um from the pin east along the middle gap to the channel, then
 north and south to a tap two rows outside each bus stage. Each tap then gets
 a tree of its own, and the reset synchroniser of clk_fab takes the nearer tap.
-The wide spacing keeps its insertion delay under 2.7 ns (1.118 ns extracted in
+The wide spacing keeps its insertion delay under 2.7 ns (1.506 ns extracted in
 run r3).
 
 Scan

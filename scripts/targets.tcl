@@ -28,9 +28,9 @@ foreach net [$block getNets] {
   }
 }
 if { $routed } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  set parasitics extracted
+  source flow/extract.tcl
+  extract_corners [file rootname $::env(CHECK_DESIGN)].targets
+  set parasitics "extracted at each corner"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
