@@ -13,6 +13,10 @@ tready and every output of the block comes straight from a register.
 Ports
 -----
 
+The side, position, layer and bit order of every port in the layout are
+listed in the generated document Pin order of cup_top, which the floorplan
+check holds equal to the built database.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 8 12 58

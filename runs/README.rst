@@ -71,3 +71,13 @@ own parasitics estimates.
      - 0
      - 521,729
      - r5_fill.rst
+   * - r6
+     - fe2e8d8 with r5's placement and a register-file region, not committed
+     - placement (5_place), three attempts
+     - -9.034
+     - -1433
+     - not run
+     - not run
+     - not run
+     - 457,652
+     - r6_region.rst
