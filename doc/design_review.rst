@@ -66,9 +66,9 @@ is still open.
      - medium
      - The macro clock pins are taken from an upper level of the clk_video
        tree, 0.6 to 0.9 ns ahead of their pin registers.
-     - runs r1 to r3, final timing report (macros lead their pin registers
-       by 0.63 to 0.77 ns slow and 0.22 to 0.31 ns fast in r3) and sign-off
-       hold at both corners (+0.058 ns in r3)
+     - runs r1 to r8, final timing report (macros lead their pin registers
+       by 0.72 to 0.89 ns slow and 0.26 to 0.37 ns fast in r8) and sign-off
+       hold at both corners (+0.047 ns in r8)
    * - R7
      - Delay cells on the macro inputs, replaced by up to five buffers each in
        the rule-revision ECO, push the ECO's changed instances to 21 to 23%
@@ -77,7 +77,7 @@ is still open.
      - Fix R6, one free site beside every flop, setup margin for the higher
        capacitance, no delay cell in the frozen design (DONT_USE in synthesis
        and repair), and a delay-cell count in the flow's checks.
-     - floorplan check and scripts/targets.tcl (no delay cell in r1 to r3);
+     - floorplan check and scripts/targets.tcl (no delay cell in r1 to r8);
        the ECO run is not made yet
    * - R8
      - The clk_fab insertion limit of 2.7 ns fails with repeaters every
@@ -87,7 +87,7 @@ is still open.
        at the middle of the west edge and the stages at one and two thirds of
        the height.
      - scripts/targets.tcl and the clock tree report (clk_fab insertion
-       1.437 ns in r1; 1.506 ns extracted in r3)
+       1.437 ns in r1; 1.432 ns extracted in r8)
    * - R9
      - After a change of source format the previous field is sited in the old
        format for a whole field.

@@ -81,3 +81,13 @@ own parasitics estimates.
      - not run
      - 457,652
      - r6_region.rst
+   * - r8
+     - 3d45ff0 (RTL 686f845), clean clone
+     - final, checks and one whole sign-off run, SIGNOFF PASS
+     - +0.088
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 513,357
+     - r8_signoff.rst

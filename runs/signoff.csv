@@ -2,16 +2,16 @@ name,figure,value
 cup_top,bench_latency_clocks,19
 cup_top,bench_line_clocks,960
 cup_top,bench_pairs_per_kclk,1000
-cup_top,cell_area_um2,510677
+cup_top,cell_area_um2,513357
 cup_top,core_area_um2,4.9735e+06
 cup_top,die_area_um2,5.06959e+06
 cup_top,excepted_endpoints,798
 cup_top,exceptions,21
-cup_top,hold_slack_ns,0.057745
+cup_top,hold_slack_ns,0.046834
 cup_top,max_delays_ns,17.3952
 cup_top,period_ns,9.8765
-cup_top,power_mw,72.5029
-cup_top,setup_slack_ns,0.14005
+cup_top,power_mw,72.5378
+cup_top,setup_slack_ns,0.088408
 cup_top,synth_cells,24677
 cup_top,timed_endpoints,20050
-cup_top,wire_length_um,2.4721e+06
+cup_top,wire_length_um,2.51106e+06
