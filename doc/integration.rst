@@ -9,21 +9,21 @@ place the block, supply it, time it and test it. The function, ports and
 registers are defined in the specification (Macerata-CUP specification) and in
 the interface document (Macerata-CUP interface).
 
-The figures below come from run r3, the last run that went through a whole
-sign-off run. Its record is "r3: whole pass with repair on extracted
-parasitics". Run r3 did not sign the design off. Four slew and 14 capacitance
-pins remain over the library's limits, as the project overview (Macerata-CUP,
-section Status) records.
+The figures below come from run r8, whose record is "r8: detour buffers, clean
+build and sign-off pass". Run r8 built the frozen design from a clean clone of
+commit 3d45ff0 and signed it off. The sign-off of cup_top passed, with 29
+checks passed and none failed or left pending. The ECO level, cup_top_eco, is
+not signed off yet.
 
 Levels and views
 ----------------
 
 The block is handed over at two levels. cup_top is the frozen design, built
-from the RTL by the flow of run r3. cup_top_eco is the same design after the
-engineering change for the rule revision, made on the frozen routed database
-and signed off as a level of its own. Both levels keep the module name
-cup_top, so the views of each carry that name and the chip instantiates the
-same module whichever level it takes.
+from the RTL by the flow of commit 3d45ff0, as in run r8. cup_top_eco is the
+same design after the engineering change for the rule revision, made on the
+frozen routed database and to be signed off as a level of its own. Both levels
+keep the module name cup_top, so the views of each carry that name and the
+chip instantiates the same module whichever level it takes.
 
 ``make handoff`` writes the views of each level into a folder of its own,
 build/handoff/cup_top for the frozen design and build/handoff/cup_top_eco for
@@ -176,15 +176,16 @@ the chip supplies no separate array voltage.
      - one rail a row
      - cell rails
 
-In run r3 each net has 26 TopMetal1 stripes. The first VSS stripe is centred
+In run r8 each net has 26 TopMetal1 stripes. The first VSS stripe is centred
 at x = 28.98 um and the first VDD stripe at x = 66.78 um. The Metal5 stripes
 and the rails are joined to TopMetal1 by vias, and each macro's Metal4 supply
 pins are joined to the Metal5 stripes that cross them. The chip connects its
 grid to the TopMetal1 stripes from TopMetal2.
 
 The specification limits the static IR drop of the block to 3% on each rail.
-The sign-off of run r3 measured 0.30% on each rail, with the block fed over
-its TopMetal1 pins and drawing 72.5 mW. That figure is the share of this level
+The sign-off of run r8 measured 0.302% on each rail, with the block fed over
+its TopMetal1 pins and drawing 72.54 mW, the power of the bench run
+test=workload at the typical corner. That figure is the share of this level
 alone, from the TopMetal1 pins to the cells. The chip's own drop from its pads
 to those pins adds to it.
 
@@ -233,7 +234,7 @@ of sg13g2_buf_16 repeaters about every 400 um, east along the middle gap to
 the central channel and then north and south to a tap beside each bus stage.
 The specification (section Clock plan) describes the trees.
 
-.. list-table:: Clock arrival at the registers, run r3, routed and extracted
+.. list-table:: Clock arrival at the registers, run r8, routed and extracted
    :header-rows: 1
 
    * - clock
@@ -244,30 +245,31 @@ The specification (section Clock plan) describes the trees.
      - earliest, spread (fast)
    * - clk_video
      - 3,017
-     - 2.604 ns
-     - 0.649 ns
-     - 1.012 ns
-     - 0.342 ns
+     - 2.617 ns
+     - 0.807 ns
+     - 1.032 ns
+     - 0.467 ns
    * - clk_fab
      - 514
-     - 1.394 ns
-     - 0.168 ns
-     - 0.557 ns
-     - 0.086 ns
+     - 1.359 ns
+     - 0.131 ns
+     - 0.553 ns
+     - 0.070 ns
    * - clk_reg
      - 213
-     - 1.038 ns
-     - 0.140 ns
-     - 0.390 ns
-     - 0.057 ns
+     - 1.044 ns
+     - 0.139 ns
+     - 0.398 ns
+     - 0.059 ns
 
-The table comes from the final stage of run r3, whose slow corner takes the
+The table comes from the final stage of run r8, whose slow corner takes the
 nominal capacitance 12% higher and whose fast corner 12% lower. The
 specification limits the insertion delay of clk_fab to 2.7 ns, so that the
 neighbours can balance the frame-store bus. The insertion-delay check of run
-r3 (scripts/targets.tcl on the extracted database, slow corner) read
-1.506 ns at the latest clk_fab flop. The budgets of fsw_in and fsw_out count
-from the clk_fab arrival at the block's bus flops in the table above.
+r8 (scripts/targets.tcl on the database extracted at each corner) read
+1.432 ns at the latest of the 514 clk_fab flops. The budgets of fsw_in and
+fsw_out count from the clk_fab arrival at the block's bus flops in the table
+above.
 
 Port budgets
 ------------
@@ -423,7 +425,7 @@ the two flops of the clk_fab reset synchroniser. A lockup latch
 (sg13g2_dllrq_1, clocked by the launching flop's clock) stands wherever a
 chain passes from one clock to the other, and it adds no cycle.
 
-.. list-table:: Scan chains, run r3
+.. list-table:: Scan chains, run r8
    :header-rows: 1
 
    * - chain
@@ -480,8 +482,9 @@ of the layout, simulates it with the kit's cell and macro models in shift mode
 at 25 MHz, and shifts one pseudo-random pattern into all nine chains at once.
 A chain passes when its scan_out shows the pattern after exactly its length in
 flops. With ``--bad`` it swaps two scan inputs in a copy and requires exactly
-that chain to fail. ``make checks`` runs both on the final database. In run r3
-every chain passed.
+that chain to fail. ``make checks`` runs the check on the final database and
+the bad case on the stitched one. In run r8 every chain passed, and the
+swapped copy failed on chain 3 alone.
 
 Reset rules
 -----------
@@ -537,8 +540,8 @@ the outline, the pins and their order, the macros and their places, and the
 ports of cup_top, so the chip needs no change of floorplan or netlist
 connections to take it. Its timing models, parasitics and GDS differ from the
 frozen level's. cup_top_eco is signed off as its own level against the
-revised kit, and its figures are those recorded in its run records, listed in
-Runs. They are not repeated here.
+revised kit. No run has signed it off yet, and its figures will be those of
+its run records, listed in Runs, rather than repeated here.
 
 Figures for integration
 -----------------------
@@ -553,45 +556,45 @@ Figures for integration
    * - die, core
      - 1975.20 x 2566.62 um, 1955.04 x 2543.94 um
      - fixed at the RTL freeze
-     - r3
+     - r8
    * - clk_video setup, slow corner
-     - +0.140 ns at sign-off
+     - +0.088 ns at sign-off
      - 0
-     - r3
+     - r8
    * - hold, fast corner
-     - +0.058 ns at sign-off
+     - +0.047 ns at sign-off
      - 0
-     - r3
+     - r8
    * - clk_fab and clk_reg setup, slow corner
-     - +1.982 ns and +6.392 ns, routed and extracted
+     - +1.912 ns and +6.413 ns, routed and extracted
      - 0
-     - r3
+     - r8
    * - clk_fab insertion delay
-     - 1.506 ns (scripts/targets.tcl, extracted, slow corner)
+     - 1.432 ns (scripts/targets.tcl, extracted at each corner)
      - 2.7 ns
-     - r3
+     - r8
    * - clk_fab arrival at the bus flops
-     - 1.394 ns mean latest (slow), 0.557 ns mean earliest (fast)
+     - 1.359 ns mean latest (slow), 0.553 ns mean earliest (fast)
      -
-     - r3
+     - r8
    * - static IR drop
-     - 0.30% on each rail, this level's share
+     - 0.302% on each rail, this level's share
      - 3% on each rail
-     - r3
+     - r8
    * - power
-     - 72.5 mW
+     - 72.54 mW, bench run test=workload at the typical corner
      -
-     - r3
+     - r8
    * - slew and capacitance
-     - 4 pins over the slew limit (worst 3.75 ns) and 14 over the
-       capacitance limit (worst 352 fF)
-     - 2.51 ns and 300 fF at the slow corner
-     - r3
+     - 0 pins over the slew limit (worst 0.460 ns, at a macro input) and 0
+       over the capacitance limit (worst 280.5 fF)
+     - 2.51 ns (0.595 ns at the macro inputs) and 300 fF at the slow corner
+     - r8
    * - cells
-     - 32,052, with 510,677 um2 of cell area without fill
+     - 32,255, with 513,357 um2 of cell area without fill
      -
-     - r3
+     - r8
    * - scan chains
-     - nine, of 402 to 407 flops and one of 514
+     - nine, eight of 402 to 407 flops and one of 514
      -
-     - r3
+     - r8
