@@ -100,19 +100,43 @@ checks: final
 # later runs are compared with; commit the file after such a run
 SIGNOFF_FLAGS =
 
-signoff: checks
+signoff: checks eco-checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-eco
+signoff-eco: eco-checks
+	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
 # hand-off views of each level, none of them committed
 .PHONY: handoff
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 
-handoff: final
+handoff: final eco
 	flow/handoff.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME)
+	flow/handoff.sh $(ECO_BUILD)/final $(HANDOFF_DIR)/cup_top_eco $(ECO_KIT)
 	rm -rf $(PROJECT_DIR)/build/handoff_damaged
 	tests/cases/handoff_damaged.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME) $(PROJECT_DIR)/build/handoff_damaged
 
-# the rule revision: a revised kit built from the installed one
-.PHONY: eco-kit
+# the rule revision: a revised kit built from the installed one, and the
+# ECO level cup_top_eco on the frozen routed database
+.PHONY: eco-kit eco eco-checks
+ECO_BUILD = $(PROJECT_DIR)/build/cup_top_eco
+ECO_KIT = $(PROJECT_DIR)/build/eco_kit
+ECO_ENV = BUILD_DIR=$(ECO_BUILD) ECO_KIT=$(ECO_KIT)
+
 eco-kit:
-	$(or $(PYTHON_EXE),python3) eco/revise_kit.py $(PROJECT_DIR)/build/eco_kit
+	$(or $(PYTHON_EXE),python3) eco/revise_kit.py $(ECO_KIT)
+
+eco: final eco-kit
+	@$(ECO_ENV) ECO_START=$(BUILD)/final/$(DESIGN_NAME).odb $(STAGE) 11_eco $(ECO_BUILD)/final/$(DESIGN_NAME).gds \
+	  $(BUILD)/final/$(DESIGN_NAME).odb $(ECO_KIT)/manifest.txt eco/eco.tcl eco/kit.tcl \
+	  flow/extract.tcl flow/extract_apart.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) eco/eco.tcl
+
+eco-checks: eco checks
+	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl
+	scripts/scan/run.sh --db $(ECO_BUILD)/final/$(DESIGN_NAME).odb
+	scripts/xcheck/run.sh --netlist $(ECO_BUILD)/final/$(DESIGN_NAME).v
+	$(ECO_ENV) CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl
+	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
