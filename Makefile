@@ -79,6 +79,7 @@ final: repair
 checks: final
 	scripts/xcheck/run.sh
 	scripts/xcheck/run.sh --netlist $(BUILD)/1_synth.v
+	scripts/xcheck/run.sh --layout $(BUILD)/final/$(DESIGN_NAME).v
 	scripts/xcheck/run.sh --bad
 	scripts/scan/run.sh --db $(BUILD)/final/$(DESIGN_NAME).odb
 	scripts/scan/run.sh --db $(BUILD)/6_stitch.odb --bad
@@ -137,6 +138,6 @@ eco: final eco-kit
 eco-checks: eco checks
 	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl
 	scripts/scan/run.sh --db $(ECO_BUILD)/final/$(DESIGN_NAME).odb
-	scripts/xcheck/run.sh --netlist $(ECO_BUILD)/final/$(DESIGN_NAME).v
+	scripts/xcheck/run.sh --layout $(ECO_BUILD)/final/$(DESIGN_NAME).v
 	$(ECO_ENV) CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl
 	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -243,7 +243,11 @@ module cup_xcheck_tb;
     probe_out_tuser.report();
     probe_out_tlast.report();
     probe_reg_ack.report();
+`ifndef XCHECK_LAYOUT
     probe_scan_out.report();
+`else
+    $display("note scan_out: not judged on a stitched netlist, where it shows the last flop of each chain");
+`endif
     probe_out_tdata.report();
     probe_reg_rdata.report();
     probe_fsw_out.report();

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/xcheck/run.sh [--netlist FILE | --bad]
+# usage: scripts/xcheck/run.sh [--netlist FILE | --layout FILE | --bad]
 
 set -u
 
@@ -21,12 +21,17 @@ while [ $# -gt 0 ]; do
       netlist=$(realpath -e "${2:-}" 2>/dev/null) || give_up "netlist: no file at '${2:-}'"
       shift 2
       ;;
+    rtl,--layout)
+      mode=layout
+      netlist=$(realpath -e "${2:-}" 2>/dev/null) || give_up "netlist: no file at '${2:-}'"
+      shift 2
+      ;;
     rtl,--bad)
       mode=bad
       shift
       ;;
     *)
-      echo "usage: $0 [--netlist FILE | --bad]"
+      echo "usage: $0 [--netlist FILE | --layout FILE | --bad]"
       exit 2
       ;;
   esac
@@ -71,7 +76,7 @@ fi
 # Case statements become mux trees, which pass an unknown select on to the
 # output as a gate netlist would.
 design=$netlist
-if [ $mode != netlist ]; then
+if [ $mode = rtl ] || [ $mode = bad ]; then
   sources=$(printf "$source_root/%s " $files)
   design=$work/cup_top_flat.v
   yosys -q -l "$work/yosys.log" -p "
@@ -84,7 +89,14 @@ if [ $mode != netlist ]; then
   " > /dev/null 2>&1 || give_up "yosys could not flatten the RTL, see $work/yosys.log"
 fi
 
-iverilog -g2012 -DFUNCTIONAL -I tb -s cup_xcheck_tb -o "$work/xcheck.vvp" \
+# After stitching, scan_out carries the last flop of each chain, a data
+# register in functional mode; the scan shift simulation covers it.
+defines=-DFUNCTIONAL
+if [ $mode = layout ]; then
+  defines="$defines -DXCHECK_LAYOUT"
+fi
+
+iverilog -g2012 $defines -I tb -s cup_xcheck_tb -o "$work/xcheck.vvp" \
   scripts/xcheck/cup_xcheck_probe.sv scripts/xcheck/cup_xcheck_tb.sv \
   "$design" $sram_models -l "$cell_models" -l "$cell_primitives" \
   > "$work/iverilog.log" 2>&1 || give_up "iverilog could not build the simulation, see $work/iverilog.log"
