@@ -12,8 +12,9 @@ the interface document (Macerata-CUP interface).
 The figures below come from run r8, whose record is "r8: detour buffers, clean
 build and sign-off pass". Run r8 built the frozen design from a clean clone of
 commit 3d45ff0 and signed it off. The sign-off of cup_top passed, with 29
-checks passed and none failed or left pending. The ECO level, cup_top_eco, is
-not signed off yet.
+checks passed and none failed or left pending. Run e1 ("e1: rule-revision ECO
+on run r8's database") made the ECO level, cup_top_eco, from r8's database and
+signed it off too, with 30 checks passed.
 
 Levels and views
 ----------------
@@ -21,7 +22,7 @@ Levels and views
 The block is handed over at two levels. cup_top is the frozen design, built
 from the RTL by the flow of commit 3d45ff0, as in run r8. cup_top_eco is the
 same design after the engineering change for the rule revision, made on the
-frozen routed database and to be signed off as a level of its own. Both levels
+frozen routed database and signed off as a level of its own. Both levels
 keep the module name cup_top, so the views of each carry that name and the
 chip instantiates the same module whichever level it takes.
 
@@ -540,8 +541,10 @@ the outline, the pins and their order, the macros and their places, and the
 ports of cup_top, so the chip needs no change of floorplan or netlist
 connections to take it. Its timing models, parasitics and GDS differ from the
 frozen level's. cup_top_eco is signed off as its own level against the
-revised kit. No run has signed it off yet, and its figures will be those of
-its run records, listed in Runs, rather than repeated here.
+revised kit. In run e1 the change resized 3,733 flops to their drive-2 twins
+and added 17 cells (11.9% of the 31,474 instances changed), and the level
+signed off with setup +0.078 ns, hold +0.055 ns, 73.82 mW and an IR drop of
+0.324%.
 
 Figures for integration
 -----------------------

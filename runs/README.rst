@@ -91,3 +91,13 @@ own parasitics estimates.
      - 0
      - 513,357
      - r8_signoff.rst
+   * - e1
+     - fce1937, on r8's database in r8's checkout
+     - rule-revision ECO and its sign-off, SIGNOFF PASS at cup_top_eco
+     - +0.078
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 520,448
+     - e1_eco.rst
