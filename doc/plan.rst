@@ -613,8 +613,10 @@ sg13g2_slgcp_1 are not flip-flops and stay allowed. The revision also raises
 the capacitance of Metal2 to Metal5 by 8%, to ground, fringe and coupling
 alike, while resistance and the other layers stay as they were.
 
-The frozen design is prepared for it. Every flop has one free site beside it,
-so that its drive-2 form (one site wider) fits in place, sdfbbp_1 is never
+The frozen design is prepared for it. Placement keeps one free site on the
+right of every flop, so that most drive-2 forms (one site wider) fit in place;
+a flop mirrored in x, or one whose site a later repair took, moves one site or
+is legalised nearby (254 start cells moved in run e1). sdfbbp_1 is never
 used, and macro input hold comes from the early macro clock rather than from
 delay cells. The change is made by ECO on the frozen routed database and
 signed off as its own level, cup_top_eco. It starts from a revised kit built
