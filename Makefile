@@ -132,7 +132,7 @@ eco-kit:
 eco: final eco-kit
 	@$(ECO_ENV) ECO_START=$(BUILD)/final/$(DESIGN_NAME).odb $(STAGE) 11_eco $(ECO_BUILD)/final/$(DESIGN_NAME).gds \
 	  $(BUILD)/final/$(DESIGN_NAME).odb $(ECO_KIT)/manifest.txt eco/eco.tcl eco/kit.tcl \
-	  flow/extract.tcl flow/extract_apart.tcl $(FLOW_COMMON) \
+	  $(SDC_FILE) flow/extract.tcl flow/extract_apart.tcl flow/stream.py $(FLOW_COMMON) \
 	  -- $(OPENROAD) eco/eco.tcl
 
 eco-checks: eco checks
