@@ -137,6 +137,10 @@ eco: final eco-kit
 
 eco-checks: eco checks
 	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl
+	CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=signoff/$(DESIGN_NAME)_eco.toml $(OPENROAD) eco/check_base.tcl
+	sed 's|^\(value = "100 \* cells_resized / \)[0-9]*"|\11"|' signoff/$(DESIGN_NAME)_eco.toml > $(ECO_BUILD)/change_base_bad.toml
+	! CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=$(ECO_BUILD)/change_base_bad.toml $(OPENROAD) eco/check_base.tcl > $(ECO_BUILD)/change_base_bad.log
+	grep '^FAIL change_base: .* cells_resized divides by 1$$' $(ECO_BUILD)/change_base_bad.log
 	scripts/scan/run.sh --db $(ECO_BUILD)/final/$(DESIGN_NAME).odb
 	scripts/xcheck/run.sh --layout $(ECO_BUILD)/final/$(DESIGN_NAME).v
 	$(ECO_ENV) CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl

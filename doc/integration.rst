@@ -50,7 +50,8 @@ the views.
      - netlist of every instance, with its supply connections
    * - cup_top.slow.lib, cup_top.typical.lib, cup_top.fast.lib
      - timing models of the three corners, with the insertion delay of each
-       clock
+       clock; VDD and VSS are pg_pins on a voltage map at the corner's
+       voltage
    * - cup_top.slow.spef, cup_top.fast.spef
      - the level's extracted parasitics, with the nominal capacitance raised
        and lowered by 12%

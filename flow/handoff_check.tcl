@@ -34,9 +34,11 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set ports {}
 set supplies {}
+set supply_type {}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     lappend supplies [$bterm getName]
+    dict set supply_type [$bterm getName] [expr { [$bterm getSigType] == "POWER" ? "primary_power" : "primary_ground" }]
   } else {
     dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
   }
@@ -197,8 +199,19 @@ foreach corner {slow typical fast} {
   read_liberty $prefix.$corner.lib
   set pin ""
   set pins {}
+  set pg_pin ""
+  set pg_pins {}
+  set voltages {}
   foreach line [split [read_text $prefix.$corner.lib] \n] {
-    if { [regexp {^\s*pin\("([^"]+)"\)} $line match pin] } {
+    if { [regexp {^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.]+)\s*\)\s*;} $line match name volts] } {
+      dict set voltages $name $volts
+    } elseif { [regexp {^\s*pg_pin\("([^"]+)"\)} $line match pg_pin] } {
+      dict set pg_pins $pg_pin [dict create voltage_name "" pg_type ""]
+      set pin ""
+    } elseif { $pg_pin != "" && [regexp {^\s*(voltage_name|pg_type)\s*:\s*(\w+);} $line match key value] } {
+      dict set pg_pins $pg_pin $key $value
+    } elseif { [regexp {^\s*pin\("([^"]+)"\)} $line match pin] } {
+      set pg_pin ""
       dict set pins $pin [dict create direction "" clock 0 arcs {} delay {}]
     } elseif { [regexp {^\s*bus\(} $line] } {
       set pin ""
@@ -245,14 +258,39 @@ foreach corner {slow typical fast} {
     }
   }
   foreach name [dict keys $pins] {
-    if { ![dict exists $ports $name] && $name ni $supplies } {
+    if { $name in $supplies } {
+      lappend wrong "supply $name is a plain pin"
+    } elseif { ![dict exists $ports $name] } {
       lappend wrong "pin $name is no port"
     }
   }
+  # each supply a pg_pin of its type on a mapped voltage
+  foreach name $supplies {
+    if { ![dict exists $pg_pins $name] } {
+      lappend wrong "no pg_pin $name"
+      continue
+    }
+    set type [dict get $pg_pins $name pg_type]
+    set voltage [dict get $pg_pins $name voltage_name]
+    if { $type != [dict get $supply_type $name] } {
+      lappend wrong "pg_pin $name is '$type'"
+    }
+    if { ![dict exists $voltages $voltage] } {
+      lappend wrong "pg_pin $name has no mapped voltage"
+    } elseif { ($type == "primary_ground") != ([dict get $voltages $voltage] == 0.0) } {
+      lappend wrong "pg_pin $name at [dict get $voltages $voltage] V"
+    }
+  }
+  foreach name [dict keys $pg_pins] {
+    if { $name ni $supplies } {
+      lappend wrong "pg_pin $name is no supply port"
+    }
+  }
   item liberty_$corner [expr { [llength $wrong] == 0 }] \
-    [format "%s.%s.lib: %d of %d ports with arcs; without: %s (%d constant in the mode, %d unread) %s" \
+    [format "%s.%s.lib: %d of %d ports with arcs; without: %s (%d constant in the mode, %d unread); supplies %s %s" \
       $design $corner [expr { [dict size $ports] - [llength $arcless] }] [dict size $ports] \
-      [join [lsort -dictionary $arcless] {, }] [llength $constant] [llength $unread] [join [lrange $wrong 0 4] {; }]]
+      [join [lsort -dictionary $arcless] {, }] [llength $constant] [llength $unread] \
+      [join [lmap {name volts} $voltages { string cat $name " " $volts " V" }] {, }] [join [lrange $wrong 0 4] {; }]]
 }
 
 set wrong {}

@@ -90,7 +90,8 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clo
 
 # Change against the 31,474 instances of the frozen database of run r8 that
 # the frozen check counts: cells and macros, with fill and antenna diodes left
-# out.
+# out. eco/check_base.tcl (make eco-checks) fails when the frozen database
+# that the ECO starts from has another count.
 [[goal]]
 figure = "cells_added_pct"
 value = "100 * cells_added / 31474"

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # usage: tests/cases/handoff_damaged.sh FINAL_DIR GOOD_OUT BAD_OUT, BAD_OUT a new folder
-# Copies a good hand-off of the level in FINAL_DIR with four faults, and
+# Copies a good hand-off of the level in FINAL_DIR with five faults, and
 # passes only when the hand-off check refuses the copy and names each fault:
 # cur_tvalid missing from the abstract and TopMetal1 obstructed, the slow
-# model standing in for the fast one, and the netlist with every cell
-# standing in for the logic netlist.
+# model standing in for the fast one, VDD a plain input pin of the typical
+# model, and the netlist with every cell standing in for the logic netlist.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -23,7 +23,7 @@ done
 cp "$good/run/$design.func.model.sdc" "$bad/run/"
 
 # faults
-rm "$bad/$design.lef" "$bad/$design.fast.lib" "$bad/$design.v"
+rm "$bad/$design.lef" "$bad/$design.fast.lib" "$bad/$design.typical.lib" "$bad/$design.v"
 awk -v die="$(awk '/^  SIZE /{ print $2, $4 }' "$good/$design.lef")" '
   /^  PIN cur_tvalid$/ { skip = 1 }
   skip && /^  END cur_tvalid$/ { skip = 0; next }
@@ -32,6 +32,12 @@ awk -v die="$(awk '/^  SIZE /{ print $2, $4 }' "$good/$design.lef")" '
   { print }' "$good/$design.lef" > "$bad/$design.lef"
 sed "s/library (${design}_slow)/library (${design}_fast)/" "$good/$design.slow.lib" > "$bad/$design.fast.lib"
 ln -s "$good/$design.physical.v" "$bad/$design.v"
+perl -0pe 's/pg_pin\("VDD"\) \{\n\s*voltage_name : VDD;\n\s*pg_type : primary_power;\n\s*\}/pin("VDD") {\n      direction : input;\n      capacitance : 0.0000;\n    }/' \
+  "$good/$design.typical.lib" > "$bad/$design.typical.lib"
+if cmp -s "$good/$design.typical.lib" "$bad/$design.typical.lib"; then
+  echo "the typical model has no VDD pg_pin to damage"
+  exit 1
+fi
 
 status=0
 HANDOFF_DATABASE=$database HANDOFF_DESIGN=$design HANDOFF_OUT=$bad \
@@ -41,7 +47,7 @@ if [ $status -eq 0 ]; then
   echo "the hand-off check passed a damaged hand-off"
   exit 1
 fi
-for name in lef_pins lef_obstructions clock_to_output netlist_logical; do
+for name in lef_pins lef_obstructions clock_to_output liberty_typical netlist_logical; do
   grep -q "^FAIL $name: " "$bad/run/check.log" || { echo "the hand-off check did not name $name"; exit 1; }
 done
 echo "the hand-off check refuses the damaged hand-off"
