@@ -14,7 +14,11 @@ build and sign-off pass". Run r8 built the frozen design from a clean clone of
 commit 3d45ff0 and signed it off. The sign-off of cup_top passed, with 29
 checks passed and none failed or left pending. Run e1 ("e1: rule-revision ECO
 on run r8's database") made the ECO level, cup_top_eco, from r8's database and
-signed it off too, with 30 checks passed.
+signed it off too, with 30 checks passed. Run r9 ("r9: both levels from one
+clean make signoff") then built and signed off both levels with one ``make
+signoff`` from a clean clone of commit bec5928 and repeated r8 and e1 exactly
+(the same netlists, placement, routing and figures), so every figure here
+holds for r9 as well.
 
 Levels and views
 ----------------

@@ -101,3 +101,14 @@ own parasitics estimates.
      - 0
      - 520,448
      - e1_eco.rst
+   * - r9
+     - bec5928, clean clone
+     - both levels from one make signoff, SIGNOFF PASS at cup_top and at
+       cup_top_eco; a repeat of r8 and e1
+     - +0.088 and +0.078
+     - 0
+     - +0.047 and +0.055
+     - 0
+     - 0
+     - 513,357 and 520,448
+     - r9_release.rst
