@@ -135,12 +135,17 @@ levels; it equals the file recorded by r8 and e1 (no line differs).
 The pictures of r9 (the frozen level left, the ECO right) are byte for byte
 those of r8 and e1, so they are not committed again.
 
-Hand-off views
---------------
+Hand-off views and the release commit
+-------------------------------------
 
-``flow/handoff.sh`` of commit f4746d7, the scripts of ``make handoff``, wrote
-and checked both levels' views from r9's databases (four threads): GDS, LEF
+After r9, the same checkout was pulled to commit 19f82db, the commit that
+records r9 and names release 1.0. Between bec5928 and 19f82db the hand-off's
+timing models gained VDD and VSS as pg_pins, ``make eco-checks`` gained the
+base-count check of the change-share goals, and documents changed. There,
+``make eco-checks`` found every stage, the ECO included, unchanged, and passed
+every check again, the new one included (31,474 instances, and its bad case
+failed). ``make handoff`` wrote and checked both levels' views: GDS, LEF
 abstract, Liberty models at three corners with VDD and VSS as pg_pins, both
-netlists, SPEF per corner and SDC per mode. The check passed every item (17)
-on each level, and the damaged copy of the frozen level's views failed on all
+netlists, SPEF per corner and SDC per mode. The check passed all 17 items on
+each level, and the damaged copy of the frozen level's views failed on all
 five of its faults.
