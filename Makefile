@@ -137,10 +137,15 @@ eco: final eco-kit
 
 eco-checks: eco checks
 	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl
+	CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb BASE_FILE=$(ECO_BUILD)/frozen_base.toml $(OPENROAD) eco/frozen_base.tcl
 	CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=signoff/$(DESIGN_NAME)_eco.toml $(OPENROAD) eco/check_base.tcl
-	sed 's|^\(value = "100 \* cells_resized / \)[0-9]*"|\11"|' signoff/$(DESIGN_NAME)_eco.toml > $(ECO_BUILD)/change_base_bad.toml
+	sed 's|^\(frozen_instances = \)"[0-9]*"|\1"1"|' $(ECO_BUILD)/frozen_base.toml > $(ECO_BUILD)/frozen_base_bad.toml
+	sed 's|build/cup_top_eco/frozen_base.toml|$(ECO_BUILD)/frozen_base_bad.toml|' signoff/$(DESIGN_NAME)_eco.toml > $(ECO_BUILD)/change_base_bad.toml
 	! CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=$(ECO_BUILD)/change_base_bad.toml $(OPENROAD) eco/check_base.tcl > $(ECO_BUILD)/change_base_bad.log
-	grep '^FAIL change_base: .* cells_resized divides by 1$$' $(ECO_BUILD)/change_base_bad.log
+	grep '^FAIL change_base: .*/frozen_base_bad.toml gives frozen_instances = 1$$' $(ECO_BUILD)/change_base_bad.log
+	sed 's|^\(value = "100 \* (cells_added.*) / \)$$frozen_instances"|\131474"|' signoff/$(DESIGN_NAME)_eco.toml > $(ECO_BUILD)/change_written_bad.toml
+	! CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=$(ECO_BUILD)/change_written_bad.toml $(OPENROAD) eco/check_base.tcl > $(ECO_BUILD)/change_written_bad.log
+	grep '^FAIL change_base: goal cells_changed_pct divides by a written-in number' $(ECO_BUILD)/change_written_bad.log
 	scripts/scan/run.sh --db $(ECO_BUILD)/final/$(DESIGN_NAME).odb
 	scripts/xcheck/run.sh --layout $(ECO_BUILD)/final/$(DESIGN_NAME).v
 	$(ECO_ENV) CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl

@@ -601,6 +601,34 @@ released, and all three clocks run at 25 MHz in phase. A chain of ``L`` flops
 then shows scan_in at scan_out ``L`` cycles later, since a lockup latch adds
 no cycle.
 
+Closure margins
+---------------
+
+The repair stages of both levels mend setup and hold beyond zero, because a
+routed database is not the same on every build machine. Two builds of one
+commit at the same eight threads (run r9, and a release check of 1.0 on a
+second machine) matched through global routing and then routed differently.
+At sign-off the frozen level's worst setup slack was +0.088 ns in one and
++0.041 ns in the other, a spread of 47 ps, and its worst hold slack +0.047 ns
+and +0.026 ns, a spread of 21 ps.
+
+The worst setup path is the input vec_tvalid into vec_in, whose wires cross
+the middle gap through three corner buffers. Sign-off reads it 22 to 24 ps
+below the repair stage's own extraction, in every build so far. The frozen
+repair therefore aims at a setup margin of 0.08 ns, which covers that offset
+and the spread between builds (24 + 47 = 71 ps). The ECO repairs setup to
+0.1 ns, since rerouting the output nets of the flop twins costs more.
+
+The worst hold paths run from the store-4 write-data registers
+(linestore.b_din) into the SRAM's B_DIN pins at the fast corner. Sign-off
+reads hold as the repair stage does, but rerouting the repaired nets took up
+to 24 ps of the repaired slack. Both repair stages aim at a hold margin of
+0.08 ns, so that the worst build keeps more than the 21 ps spread after that
+loss.
+
+The SDC's clock uncertainty and derates are the specification's and are not
+changed for these margins.
+
 Engineering change for the rule revision
 ----------------------------------------
 
@@ -625,5 +653,8 @@ fast corners the banned cells are marked dont_use rather than removed, so the
 frozen instances can still be read and timed but no tool can add a new one.
 Its layer RC for the flow and its extraction rules for sign-off carry the
 Metal2 to Metal5 capacitance times 1.08. The SRAM views are those of the kit.
-The ECO leaves no banned instance, moves no macro, pin or outline, and adds,
-removes or resizes under 25% of the frozen design's instances.
+The ECO leaves no banned instance, moves no macro, pin or outline, and
+changes under 25% of the frozen design's instances. That share is one figure:
+the instances added, removed, resized and moved, over the instances of the
+frozen database that the same build produced (cells and macros, with fill and
+antenna diodes left out).

@@ -1,72 +1,95 @@
 # openroad -exit eco/check_base.tcl, with CHECK_FROZEN naming the frozen
 # database and CHECK_CONFIG the ECO level's sign-off configuration.
-# The configuration's change-share goals divide cells_added, cells_removed and
-# cells_resized by a fixed instance count of the frozen database (cells and
-# macros, fill and antenna diodes left out, as sign-off's frozen check counts
-# them). This check fails unless all three goals are there and each divides
-# by the count of the database that the ECO starts from.
+# The configuration's change-share goal divides the changed instances by
+# $frozen_instances, which a file under build/ gives, written by
+# eco/frozen_base.tcl from the frozen database of this build. This check fails
+# unless the goal has that form and bound, no goal divides by a written-in
+# number, exactly one included file sets frozen_instances, and its value is
+# the count of the database that the ECO starts from.
 
-proc give_up { text } {
-  puts "FAIL change_base: $text"
-  exit 1
+source [file dirname [info script]]/base_count.tcl
+
+if { ![info exists ::env(CHECK_CONFIG)] || $::env(CHECK_CONFIG) == "" } {
+  give_up "CHECK_CONFIG names no file"
 }
-
-foreach name {CHECK_FROZEN CHECK_CONFIG} {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    give_up "$name names no file"
-  }
-  if { ![file readable $::env($name)] } {
-    give_up "no readable file at $::env($name) ($name)"
-  }
+if { ![file readable $::env(CHECK_CONFIG)] } {
+  give_up "no readable file at $::env(CHECK_CONFIG) (CHECK_CONFIG)"
 }
-
-# the goals' divisors
 set file [open $::env(CHECK_CONFIG)]
 set text [read $file]
 close $file
-set divisors {}
-foreach {match figure divisor} [regexp -all -inline -line \
-    {^\s*value\s*=\s*"100 \* (cells_added|cells_removed|cells_resized) / ([0-9]+)"\s*$} $text] {
-  if { [dict exists $divisors $figure] } {
-    give_up "$::env(CHECK_CONFIG) has two goals on $figure"
+
+# the goals: the lines under each [[goal]] header up to the next header
+set share_form {100 * (cells_added + cells_removed + cells_resized + cells_moved) / $frozen_instances}
+set goals {}
+set body ""
+set in_goal 0
+foreach line [split $text \n] {
+  if { [regexp {^\s*\[} $line] } {
+    if { $in_goal } {
+      lappend goals $body
+    }
+    set in_goal [regexp {^\s*\[\[goal\]\]\s*$} $line]
+    set body ""
+  } elseif { $in_goal } {
+    append body $line \n
   }
-  dict set divisors $figure $divisor
 }
-foreach figure {cells_added cells_removed cells_resized} {
-  if { ![dict exists $divisors $figure] } {
-    give_up "$::env(CHECK_CONFIG) has no goal of the form value = \"100 * $figure / COUNT\""
+if { $in_goal } {
+  lappend goals $body
+}
+set share_goals 0
+foreach body $goals {
+  if { ![regexp -line {^\s*figure\s*=\s*"([^"]+)"} $body match figure] } {
+    give_up "$::env(CHECK_CONFIG) has a goal without a figure"
   }
+  set value ""
+  regexp -line {^\s*value\s*=\s*"([^"]*)"} $body match value
+  if { [regexp {/\s*[0-9]} $value] } {
+    give_up "goal $figure divides by a written-in number: $value"
+  }
+  if { $figure != "cells_changed_pct" } {
+    continue
+  }
+  incr share_goals
+  if { $value != $share_form } {
+    give_up "goal cells_changed_pct has value \"$value\", not \"$share_form\""
+  }
+  if { ![regexp -line {^\s*max\s*=\s*25\s*$} $body] } {
+    give_up "goal cells_changed_pct has no bound max = 25"
+  }
+}
+if { $share_goals != 1 } {
+  give_up "$::env(CHECK_CONFIG) has $share_goals goals on cells_changed_pct, not one"
 }
 
-# the frozen database's count
-if { [catch { read_db $::env(CHECK_FROZEN) } message] } {
-  give_up "$::env(CHECK_FROZEN) could not be read: $message"
+# the included file that sets frozen_instances
+if { ![regexp -line {^\s*include\s*=\s*(.*)$} $text match included] } {
+  give_up "$::env(CHECK_CONFIG) includes nothing"
 }
-set block [ord::get_db_block]
-if { $block == "NULL" } {
-  give_up "$::env(CHECK_FROZEN) holds no block"
-}
-set counted 0
-set left_out 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL} } {
-    incr left_out
-  } else {
-    incr counted
+set setting {}
+foreach {match path} [regexp -all -inline {"([^"]+)"} $included] {
+  if { ![file readable $path] } {
+    give_up "included file $path is not there; eco/frozen_base.tcl writes it"
+  }
+  set file [open $path]
+  set part [read $file]
+  close $file
+  foreach {match value} [regexp -all -inline -line {^\s*frozen_instances\s*=\s*"([^"]*)"\s*$} $part] {
+    lappend setting [list $path $value]
   }
 }
-if { $counted == 0 } {
-  give_up "$::env(CHECK_FROZEN) has no cells"
+if { [regexp -line {^\s*frozen_instances\s*=} $text] } {
+  give_up "$::env(CHECK_CONFIG) sets frozen_instances itself"
 }
+if { [llength $setting] != 1 } {
+  give_up "[llength $setting] included files set frozen_instances, not one"
+}
+lassign [lindex $setting 0] base_file divisor
 
-set wrong {}
-dict for {figure divisor} $divisors {
-  if { $divisor != $counted } {
-    lappend wrong "$figure divides by $divisor"
-  }
-}
+lassign [frozen_count $::env(CHECK_FROZEN)] counted left_out
 set detail "$counted instances in [file tail $::env(CHECK_FROZEN)] ($left_out fill and antenna cells left out)"
-if { [llength $wrong] > 0 } {
-  give_up "$detail; [join $wrong {, }]"
+if { $divisor != $counted } {
+  give_up "$detail; $base_file gives frozen_instances = $divisor"
 }
-puts "pass change_base: $detail; cells_added, cells_removed and cells_resized divide by $counted"
+puts "pass change_base: $detail; cells_changed_pct divides by frozen_instances = $divisor from $base_file"

@@ -267,42 +267,56 @@ repair_design -slew_margin 10 -cap_margin 10
 # still within 10% of a limit gets an sg13g2_buf_4 beside it, which takes all
 # its loads. The margin is that of repair_design, since new wires beside a
 # net add to its coupling.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4
-set checks [sta::redirect_string_end]
-set drivers [dict create]
-foreach line [split $checks \n] {
-  if { [regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line match inst_name pin_name limit value] \
-         && $value > 0.9 * $limit } {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    if { $inst == "NULL" } {
-      error "eco: no instance $inst_name in the database"
+proc drivers_over { fraction } {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4
+  set checks [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $checks \n] {
+    if { [regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line match inst_name pin_name limit value] \
+           && $value > $fraction * $limit } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if { $inst == "NULL" } {
+        error "eco: no instance $inst_name in the database"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      dict set drivers [$net getName] [$net getFirstOutput]
     }
-    set net [[$inst findITerm $pin_name] getNet]
-    dict set drivers [$net getName] [$net getFirstOutput]
   }
-}
-set buffer_master [$db findMaster sg13g2_buf_4]
-set electrical_fixes 0
-dict for {net_name driver} $drivers {
-  if { $driver == "NULL" } {
-    puts $summary "electrical: $net_name has no cell driver, left as it is"
-    continue
-  }
-  set net [$block findNet $net_name]
-  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
-  set buffer [buffer_loads $buffer_master $net electrical_$electrical_fixes $loads {*}[[$driver getInst] getLocation]]
-  [[$buffer findITerm X] getNet] setSigType [$net getSigType]
-  puts $summary "electrical: [llength $loads] loads of $net_name behind electrical_$electrical_fixes"
-  incr electrical_fixes
+  return $drivers
 }
 
+proc buffer_drivers { drivers } {
+  global block buffer_master electrical_fixes summary
+  set added {}
+  dict for {net_name driver} $drivers {
+    if { $driver == "NULL" } {
+      puts $summary "electrical: $net_name has no cell driver, left as it is"
+      continue
+    }
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+    set buffer [buffer_loads $buffer_master $net electrical_$electrical_fixes $loads {*}[[$driver getInst] getLocation]]
+    [[$buffer findITerm X] getNet] setSigType [$net getSigType]
+    puts $summary "electrical: [llength $loads] loads of $net_name behind electrical_$electrical_fixes"
+    lappend added $buffer
+    incr electrical_fixes
+  }
+  return $added
+}
+
+set buffer_master [$db findMaster sg13g2_buf_4]
+set electrical_fixes 0
+buffer_drivers [drivers_over 0.9]
+
 # Rerouting the output nets of the twins cost about 60 ps of setup on the
-# first try, so setup is repaired with a margin.
+# first try, so setup is repaired with a margin above the frozen level's
+# (specification, section Closure margins).
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 set_case_analysis 0 $scan_enable
 
 # new and resized cells are legalised, and the rest keep their status
@@ -354,24 +368,67 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts $summary "[dict size $moved] cells new, moved or resized after the swap, $rerouted nets routed again"
 
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-antenna_rounds $diode_master $reports/eco_drc.rpt $reports/eco_antenna.rpt
+proc route_and_fill { } {
+  global reports diode_master fill_masters
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  antenna_rounds $diode_master $reports/eco_drc.rpt $reports/eco_antenna.rpt
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+}
 
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+route_and_fill
 
-# views, written ahead of extraction
+# The database is extracted in another session, because it may be routed
+# again below.
 set design $::env(DESIGN_NAME)
 write_db $final/$design.odb
-write_def $final/$design.def
-write_verilog -remove_cells $fill_masters $final/$design.v
-
-extract_corners $final/$design
+extract_apart $final/$design.odb $final/$design
 lassign [timing_summary $summary "after the change, extracted"] setup hold
 set electrical [electrical_count]
 puts $summary "electrical violations $electrical"
+
+# Buffers that repair_design added were judged by wire load alone, so a
+# routed net of theirs can still break a limit. Each driver over a limit on
+# the extraction gets an sg13g2_buf_4 beside it, and only the nets of the new
+# buffers are routed again.
+if { $electrical > 0 } {
+  remove_fillers
+  global_route -start_incremental
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set round [buffer_drivers [drivers_over 1.0]]
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+  foreach buffer $round {
+    foreach iterm [list [$buffer findITerm A] [$buffer findITerm X]] {
+      set net [$iterm getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_round.rpt
+  puts $summary "electrical round: [llength $round] buffers, [expr { 2 * [llength $round] }] nets routed again"
+  route_and_fill
+
+  write_db $final/$design.odb
+  extract_apart $final/$design.odb $final/$design
+  lassign [timing_summary $summary "after the electrical round, extracted"] setup hold
+  set electrical [electrical_count]
+  puts $summary "electrical violations $electrical"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+write_def $final/$design.def
+write_verilog -remove_cells $fill_masters $final/$design.v
 set markers 0
 set file [open $reports/eco_drc.rpt]
 foreach line [split [read $file] \n] {

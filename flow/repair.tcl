@@ -136,10 +136,14 @@ foreach inst [$block getInsts] {
 # the shift paths are mended too, and held low for setup as in use
 unset_case_analysis $scan_enable
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup and hold are repaired beyond zero, because routing and slack differ
+# from one build machine to the next (margins derived in the specification,
+# section Closure margins).
 set_case_analysis 0 $scan_enable
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 set_case_analysis 0 $scan_enable
 
 set added 0

@@ -1,4 +1,6 @@
-include = "signoff/cup_top.limits.toml"
+# The second file is written by make (eco/frozen_base.tcl, in make eco-checks)
+# from the frozen database of this build: it sets frozen_instances.
+include = ["signoff/cup_top.limits.toml", "build/cup_top_eco/frozen_base.toml"]
 design = "design.json"
 patience = 4
 
@@ -88,24 +90,33 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next; they are transparent only in shift and hold no functional state"
 
-# Change against the 31,474 instances of the frozen database of run r8 that
-# the frozen check counts: cells and macros, with fill and antenna diodes left
-# out. eco/check_base.tcl (make eco-checks) fails when the frozen database
-# that the ECO starts from has another count.
+# The specification bounds the share of instances that the ECO changes, one
+# figure: added, removed, resized and moved instances over the instances of the
+# frozen database as sign-off's frozen check counts them (cells and macros,
+# fill and antenna diodes left out). frozen_instances comes from the frozen
+# database of this build, not from a recorded run, and eco/check_base.tcl
+# (make eco-checks) fails unless this goal divides by it and it equals that
+# database's count.
+#
+# Only this total share is recorded (a goal with a value is a recorded
+# figure). The four counts are listed as figures without a bound and are not
+# recorded: the resizes and moves follow from the banned flops and repeat from
+# build to build, but the added cells are a few tens of repair buffers, whose
+# number differs between two correct builds by more than the record's 2% (17
+# in one, 24 in another), while the total share differs by less than 0.2%.
 [[goal]]
-figure = "cells_added_pct"
-value = "100 * cells_added / 31474"
+figure = "cells_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / $frozen_instances"
 max = 25
 
 [[goal]]
-figure = "cells_removed_pct"
-value = "100 * cells_removed / 31474"
-max = 25
+figure = "cells_added"
 
 [[goal]]
-figure = "cells_resized_pct"
-value = "100 * cells_resized / 31474"
-max = 25
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
 
 [[goal]]
 figure = "cells_moved"
