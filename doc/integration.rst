@@ -9,22 +9,21 @@ place the block, supply it, time it and test it. The function, ports and
 registers are defined in the specification (Macerata-CUP specification) and in
 the interface document (Macerata-CUP interface).
 
-The figures below come from run r8, whose record is "r8: detour buffers, clean
-build and sign-off pass". Run r8 built the frozen design from a clean clone of
-commit 3d45ff0 and signed it off. The sign-off of cup_top passed, with 29
-checks passed and none failed or left pending. Run e1 ("e1: rule-revision ECO
-on run r8's database") made the ECO level, cup_top_eco, from r8's database and
-signed it off too, with 30 checks passed. Run r9 ("r9: both levels from one
-clean make signoff") then built and signed off both levels with one ``make
-signoff`` from a clean clone of commit bec5928 and repeated r8 and e1 exactly
-(the same netlists, placement, routing and figures), so every figure here
-holds for r9 as well.
+The figures below come from run r10, whose record is "r10: release 1.0.1,
+one clean make signoff with margins and a build's own base". Run r10 built
+both levels with one ``make signoff`` from a clean clone of commit 409f230
+and signed off each: cup_top with 29 checks passed and cup_top_eco with
+30 checks passed, none failed or left pending. The grid and the scan chains are
+described from run r8. r10 built them with the same stages from the same
+floorplan, and its placement and chains have the same counts (29,055 placed
+cells, chains of 402 to 407 flops and 514); r10 differs from r8 from detailed
+routing on.
 
 Levels and views
 ----------------
 
 The block is handed over at two levels. cup_top is the frozen design, built
-from the RTL by the flow of commit 3d45ff0, as in run r8. cup_top_eco is the
+from the RTL by the flow of commit 409f230, as in run r10. cup_top_eco is the
 same design after the engineering change for the rule revision, made on the
 frozen routed database and signed off as a level of its own. Both levels
 keep the module name cup_top, so the views of each carry that name and the
@@ -189,8 +188,8 @@ pins are joined to the Metal5 stripes that cross them. The chip connects its
 grid to the TopMetal1 stripes from TopMetal2.
 
 The specification limits the static IR drop of the block to 3% on each rail.
-The sign-off of run r8 measured 0.302% on each rail, with the block fed over
-its TopMetal1 pins and drawing 72.54 mW, the power of the bench run
+The sign-off of run r10 measured 0.304% on the worse rail, with the block fed
+over its TopMetal1 pins and drawing 72.57 mW, the power of the bench run
 test=workload at the typical corner. That figure is the share of this level
 alone, from the TopMetal1 pins to the cells. The chip's own drop from its pads
 to those pins adds to it.
@@ -240,7 +239,7 @@ of sg13g2_buf_16 repeaters about every 400 um, east along the middle gap to
 the central channel and then north and south to a tap beside each bus stage.
 The specification (section Clock plan) describes the trees.
 
-.. list-table:: Clock arrival at the registers, run r8, routed and extracted
+.. list-table:: Clock arrival at the registers, run r10, routed and extracted
    :header-rows: 1
 
    * - clock
@@ -251,10 +250,10 @@ The specification (section Clock plan) describes the trees.
      - earliest, spread (fast)
    * - clk_video
      - 3,017
-     - 2.617 ns
-     - 0.807 ns
-     - 1.032 ns
-     - 0.467 ns
+     - 2.616 ns
+     - 0.742 ns
+     - 1.031 ns
+     - 0.426 ns
    * - clk_fab
      - 514
      - 1.359 ns
@@ -265,14 +264,14 @@ The specification (section Clock plan) describes the trees.
      - 213
      - 1.044 ns
      - 0.139 ns
-     - 0.398 ns
+     - 0.397 ns
      - 0.059 ns
 
-The table comes from the final stage of run r8, whose slow corner takes the
+The table comes from the final stage of run r10, whose slow corner takes the
 nominal capacitance 12% higher and whose fast corner 12% lower. The
 specification limits the insertion delay of clk_fab to 2.7 ns, so that the
 neighbours can balance the frame-store bus. The insertion-delay check of run
-r8 (scripts/targets.tcl on the database extracted at each corner) read
+r10 (scripts/targets.tcl on the database extracted at each corner) read
 1.432 ns at the latest of the 514 clk_fab flops. The budgets of fsw_in and
 fsw_out count from the clk_fab arrival at the block's bus flops in the table
 above.
@@ -546,10 +545,10 @@ the outline, the pins and their order, the macros and their places, and the
 ports of cup_top, so the chip needs no change of floorplan or netlist
 connections to take it. Its timing models, parasitics and GDS differ from the
 frozen level's. cup_top_eco is signed off as its own level against the
-revised kit. In run e1 the change resized 3,733 flops to their drive-2 twins
-and added 17 cells (11.9% of the 31,474 instances changed), and the level
-signed off with setup +0.078 ns, hold +0.055 ns, 73.82 mW and an IR drop of
-0.324%.
+revised kit. In run r10 the change resized 3,733 flops to their drive-2
+twins, added 44 cells and moved 256 (12.8% of the frozen database's 31,536
+instances changed), and the level signed off with setup +0.113 ns, hold
++0.071 ns, 73.85 mW and an IR drop of 0.326%.
 
 Figures for integration
 -----------------------
@@ -566,42 +565,42 @@ Figures for integration
      - fixed at the RTL freeze
      - r8
    * - clk_video setup, slow corner
-     - +0.088 ns at sign-off
+     - +0.131 ns at sign-off
      - 0
-     - r8
+     - r10
    * - hold, fast corner
-     - +0.047 ns at sign-off
+     - +0.061 ns at sign-off
      - 0
-     - r8
+     - r10
    * - clk_fab and clk_reg setup, slow corner
-     - +1.912 ns and +6.413 ns, routed and extracted
+     - +1.911 ns and +6.414 ns, routed and extracted
      - 0
-     - r8
+     - r10
    * - clk_fab insertion delay
      - 1.432 ns (scripts/targets.tcl, extracted at each corner)
      - 2.7 ns
-     - r8
+     - r10
    * - clk_fab arrival at the bus flops
      - 1.359 ns mean latest (slow), 0.553 ns mean earliest (fast)
      -
-     - r8
+     - r10
    * - static IR drop
-     - 0.302% on each rail, this level's share
+     - 0.304% on the worse rail, this level's share
      - 3% on each rail
-     - r8
+     - r10
    * - power
-     - 72.54 mW, bench run test=workload at the typical corner
+     - 72.57 mW, bench run test=workload at the typical corner
      -
-     - r8
+     - r10
    * - slew and capacitance
-     - 0 pins over the slew limit (worst 0.460 ns, at a macro input) and 0
-       over the capacitance limit (worst 280.5 fF)
+     - 0 pins over the slew limit (worst 0.455 ns, at a macro input) and 0
+       over the capacitance limit (worst 285.8 fF)
      - 2.51 ns (0.595 ns at the macro inputs) and 300 fF at the slow corner
-     - r8
+     - r10
    * - cells
-     - 32,255, with 513,357 um2 of cell area without fill
+     - 32,317, with 513,931 um2 of cell area without fill
      -
-     - r8
+     - r10
    * - scan chains
      - nine, eight of 402 to 407 flops and one of 514
      -

@@ -627,7 +627,9 @@ to 24 ps of the repaired slack. Both repair stages aim at a hold margin of
 loss.
 
 The SDC's clock uncertainty and derates are the specification's and are not
-changed for these margins.
+changed for these margins. With them, run r10 signed off the frozen level at
++0.131 ns of setup and +0.061 ns of hold, and the ECO level at +0.113 ns and
++0.071 ns.
 
 Engineering change for the rule revision
 ----------------------------------------

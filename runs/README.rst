@@ -112,3 +112,15 @@ own parasitics estimates.
      - 0
      - 513,357 and 520,448
      - r9_release.rst
+   * - r10
+     - 409f230, clean clone
+     - release 1.0.1: both levels from one make signoff, SIGNOFF PASS at
+       cup_top and at cup_top_eco, with repair margins and the ECO base read
+       from the build
+     - +0.131 and +0.113
+     - 0
+     - +0.061 and +0.071
+     - 0
+     - 0
+     - 513,931 and 521,275
+     - r10_release.rst
