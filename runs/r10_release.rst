@@ -253,3 +253,19 @@ SPEF per corner and SDC per mode). The check passed all 17 items on each
 level, and the damaged copy of the frozen level's views failed on all five
 of its faults (lef_pins, lef_obstructions, liberty_typical, clock_to_output,
 netlist_logical).
+
+Release commit
+--------------
+
+The record of this run and the renewed runs/signoff.csv are commit 39e9b5e,
+release 1.0.1. In r10's checkout pulled to that commit, a plain ``make
+signoff`` (01:11 to 02:00) found every stage unchanged, passed ``make checks``
+and ``make eco-checks`` again, and compared both levels with the new record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cup_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cup_top_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+A CI rehearsal on a clean clone of 39e9b5e with an empty HOME passed 12 steps
+and failed none.
