@@ -16,7 +16,7 @@ all: final
 
 synth:
 	@$(STAGE) 1_synth $(BUILD)/1_synth.v \
-	  $(VERILOG_FILES) $(SDC_FILE) design.json $(FLOW_COMMON) \
+	  $(VERILOG_FILES) $(SDC_FILE) $(DESIGN_JSON) flow/synth_keep.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory do-synth
 
 do-synth:
@@ -43,7 +43,7 @@ pdn: scan
 
 place: pdn
 	@$(STAGE) 5_place $(BUILD)/5_place.odb \
-	  $(BUILD)/4_pdn.odb $(SDC_FILE) flow/place.tcl $(FLOW_COMMON) \
+	  $(BUILD)/4_pdn.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/place.tcl
 
 clean:
@@ -90,20 +90,29 @@ checks: final
 	CHECK_DESIGN=$(BUILD)/5_place.odb BAD_DEF=$(BUILD)/outline_moved.def $(OPENROAD) tests/cases/floorplan_outline_moved.tcl
 	! CHECK_DESIGN=$(BUILD)/outline_moved.def CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/outline_moved.log
 	grep '^FAIL outline: ' $(BUILD)/outline_moved.log
+	CHECK_DESIGN=$(BUILD)/5_place.odb BAD_DEF=$(BUILD)/plain_flop.def $(OPENROAD) tests/cases/floorplan_plain_flop.tcl
+	! CHECK_DESIGN=$(BUILD)/plain_flop.def CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/plain_flop.log
+	grep '^FAIL scan_flops: 1 flops other than .*plain_flop' $(BUILD)/plain_flop.log
 	CHECK_DESIGN=$(BUILD)/5_place.odb BAD_DEF=$(BUILD)/pin_moved.def $(OPENROAD) tests/cases/floorplan_pin_moved.tcl
 	! CHECK_DESIGN=$(BUILD)/pin_moved.def $(OPENROAD) scripts/check_pin_table.tcl > $(BUILD)/pin_table_moved.log
 	grep '^FAIL pin_table: 1 row differs, first cur_tvalid' $(BUILD)/pin_table_moved.log
 	tests/cases/eco_kit_bad/run.sh
 	! CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl > $(BUILD)/banned_frozen.log
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb SPARE_TABLE=$(BUILD)/spares.rst $(OPENROAD) scripts/spares.tcl
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl
+	! CHECK_DESIGN=$(BUILD)/spares_bad.odb $(OPENROAD) scripts/spares.tcl > $(BUILD)/spares_bad.log
+	grep '^FAIL islands: [0-9]* islands, 4 missing a spare type' $(BUILD)/spares_bad.log
+	grep -E '^(FAIL|OPEN) distance: ' $(BUILD)/spares_bad.log
 	grep '^FAIL banned_cells: ' $(BUILD)/banned_frozen.log
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run, which
 # later runs are compared with; commit the file after such a run
 SIGNOFF_FLAGS =
 
-signoff: checks eco-checks
+signoff: checks eco-checks fix-checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-eco
 signoff-eco: eco-checks
@@ -113,9 +122,10 @@ signoff-eco: eco-checks
 .PHONY: handoff
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 
-handoff: final eco
+handoff: final eco fix
 	flow/handoff.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME)
 	flow/handoff.sh $(ECO_BUILD)/final $(HANDOFF_DIR)/cup_top_eco $(ECO_KIT)
+	flow/handoff.sh $(FIX_BUILD)/final $(HANDOFF_DIR)/cup_top_fix $(ECO_KIT)
 	rm -rf $(PROJECT_DIR)/build/handoff_damaged
 	tests/cases/handoff_damaged.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME) $(PROJECT_DIR)/build/handoff_damaged
 
@@ -137,6 +147,7 @@ eco: final eco-kit
 
 eco-checks: eco checks
 	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl
+	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/spares.tcl
 	CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb BASE_FILE=$(ECO_BUILD)/frozen_base.toml $(OPENROAD) eco/frozen_base.tcl
 	CHECK_FROZEN=$(BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=signoff/$(DESIGN_NAME)_eco.toml $(OPENROAD) eco/check_base.tcl
 	sed 's|^\(frozen_instances = \)"[0-9]*"|\1"1"|' $(ECO_BUILD)/frozen_base.toml > $(ECO_BUILD)/frozen_base_bad.toml
@@ -150,3 +161,37 @@ eco-checks: eco checks
 	scripts/xcheck/run.sh --layout $(ECO_BUILD)/final/$(DESIGN_NAME).v
 	$(ECO_ENV) CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl
 	CHECK_DESIGN=$(ECO_BUILD)/final/$(DESIGN_NAME).odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# revision B: a patched copy of the RTL, model, bench and specification under
+# build/revb, its synthesis, and the metal-only level cup_top_fix on the
+# routed database of cup_top_eco
+include eco/revb/revb.mk
+
+.PHONY: revb-synth fix fix-checks signoff-fix
+FIX_BUILD = $(PROJECT_DIR)/build/cup_top_fix
+FIX_ENV = BUILD_DIR=$(FIX_BUILD) ECO_KIT=$(ECO_KIT) FIX_START=$(ECO_BUILD)/final/$(DESIGN_NAME).odb
+
+revb-synth: revb
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(FIX_BUILD) DESIGN_JSON=$(PROJECT_DIR)/eco/revb/design.json
+
+fix: eco revb-synth
+	@$(FIX_ENV) $(STAGE) 12_fix $(FIX_BUILD)/final/$(DESIGN_NAME).gds \
+	  $(ECO_BUILD)/final/$(DESIGN_NAME).odb $(FIX_BUILD)/1_synth.v $(ECO_KIT)/manifest.txt \
+	  eco/fix.sh eco/fix_map.tcl eco/route_held.tcl eco/fix_finish.tcl eco/kit.tcl \
+	  eco/revb/patch.sv eco/revb/patch_synth.tcl \
+	  $(SDC_FILE) flow/extract.tcl flow/extract_apart.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
+	  -- eco/fix.sh
+
+fix-checks: fix eco-checks
+	rm -rf $(FIX_BUILD)/route_held_bad
+	tests/cases/route_held_bad.sh $(ECO_BUILD)/final/$(DESIGN_NAME).odb $(FIX_BUILD)/route_held_bad
+	CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/spares.tcl
+	CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_banned.tcl
+	scripts/scan/run.sh --db $(FIX_BUILD)/final/$(DESIGN_NAME).odb
+	scripts/xcheck/run.sh --design eco/revb/design.json
+	scripts/xcheck/run.sh --layout $(FIX_BUILD)/final/$(DESIGN_NAME).v
+	$(FIX_ENV) CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl
+	CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff-fix: fix-checks
+	signoff run signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)

@@ -150,3 +150,63 @@ is still open.
      - The gapless latency is 19 clocks; the last pair of a row then has 19
        clocks from its last input, within 20.
      - test=workload (latency figure)
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan for release 1.1 was read once more, for its spare cells and the
+metal-only change of revision B. The rows keep the numbers of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 10
+     - DETECT_MODE written in mid-field takes effect inside the field,
+       because three flop stages are not enough and the pending copy loads
+       whenever a transfer lands. Only the active copy loads at a field
+       start.
+     - high
+     - Two flops at each of four stages: register file, holding register,
+       pending copy, and the active copy that loads between fields.
+     - revision B, test=combed (each mode written in mid-field, checked
+       from the next field start, no change before it)
+   * - 11
+     - Spare flops with their clocks tied off are unclocked endpoints, and
+       hooking one to a built tree later breaks a full leaf's fanout of 8 or
+       the hold margin.
+     - high
+     - Spare flop clocks join the clk_video or clk_reg net before clock-tree
+       synthesis, D stays tied, and a register's enable is a spare mux2.
+     - CI's placed check and spares item; the spare report's clocks item;
+       cup_top_fix's clocks, electrical and slack items (run r11)
+   * - 12
+     - The router moves neighbours and clock wires on a metal-only route,
+       and no diode or buffer can be added afterwards.
+     - medium
+     - The changed nets are routed with every other net held, and each
+       island carries an antenna diode and a buf_4.
+     - eco/route_held.tcl's comparison and its bad case; cup_top_fix's
+       frozen (base layers), antenna and slack items and its nets_rerouted
+       figure (run r11)
+   * - 13
+     - The base's own checks count spare flops as flops outside the scan
+       family, and the ECO's change share divides by a count copied from an
+       earlier run.
+     - medium
+     - Spares are named ``spare_*`` and exempted by name. The divisor is read
+       from the frozen database that the same build produced.
+     - the floorplan check and its plain-flop bad case (CI and make checks);
+       make eco-checks with its wrong-divisor bad cases
+   * - 14
+     - Revision B edits rtl/ and tb/, the source that cup_top and
+       cup_top_eco are signed off against.
+     - medium
+     - rtl/ and tb/ stay revision A. Revision B is a patch in eco/revb,
+       applied by make to a copy under build/revb, with its own design file.
+     - the rtl item of all three levels in one make signoff (run r11)

@@ -550,6 +550,32 @@ twins, added 44 cells and moved 256 (12.8% of the frozen database's 31,536
 instances changed), and the level signed off with setup +0.113 ns, hold
 +0.071 ns, 73.85 mW and an IR drop of 0.326%.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry the same spare islands in their base layers (see the
+specification, section Spare cells). A later change of function can be made
+on metal and vias alone by connecting spares, as revision B is in
+cup_top_fix. Such a change proceeds as follows:
+
+1. The new RTL is synthesised, and the new registers and their next-state
+   logic are written as a patch whose inputs are nets of the routed design
+   (ports after their input buffers, register outputs, clock-gate enables,
+   nets that synthesis keeps for the purpose).
+2. The patch is synthesised onto the spare types alone (eco/revb/patch_synth.tcl)
+   and each cell is placed on the nearest free spare of its type, flops on the
+   clock of their register (eco/fix_map.tcl). Spare flops already sit on the
+   clk_video or clk_reg tree, so no sink is added to a built tree.
+3. The changed nets are routed with every other net held (eco/route_held.tcl).
+4. The result is extracted and timed on the kit of the level, and signed off
+   with a [frozen] table that keeps the base layers.
+
+The islands, as scripts/spares.tcl reports them on the frozen level of the
+release run, are listed below. Free counts are those before revision B; the
+spares that revision B uses are listed in the run record.
+
+.. include:: spare_islands.rst
+
 Figures for integration
 -----------------------
 

@@ -660,3 +660,125 @@ changes under 25% of the frozen design's instances. That share is one figure:
 the instances added, removed, resized and moved, over the instances of the
 frozen database that the same build produced (cells and macros, with fill and
 antenna diodes left out).
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later change of function can be
+made on metal only. They sit in islands named ``spare_x<column>_y<row>``,
+after the square of a 200 um grid that holds the island's anchor (a second
+island in the same square takes the suffix ``b``). Each island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - sg13g2_dfrbpq_2
+     - 2
+     - a two-bit register, with reset or without
+   * - sg13g2_mux2_1
+     - 2
+     - the enable of each register
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_xnor2_1, sg13g2_a21oi_1,
+       sg13g2_o21ai_1
+     - 1 each
+     - next-state and decode logic
+   * - sg13g2_inv_1
+     - 2
+     - polarity
+   * - sg13g2_buf_4
+     - 1
+     - a long new net, or delay for a hold repair
+   * - sg13g2_antennanp
+     - 1
+     - a diode for a new net that breaks the antenna rule
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 3 and 1
+     - inputs at rest, at most eight loads a tie
+
+Every cell is allowed by the rule revision, so the engineering change of that
+revision leaves the islands as they are. Islands are placed after global
+placement, when the cells have their final neighbourhood. The first island
+goes to the cell nearest the centre of all logic, and each further one to the
+cell that is farthest from every island so far, until no cell is more than
+180 um from an island's anchor. An anchor is always a placed logic cell, so no
+island falls in a macro keep-out, and cells of the bus stage regions count for
+the distance but never anchor an island. The legaliser then packs the island,
+three rows high, into the free sites round its anchor. The 180 um leave room
+for the island's own width within the target of 200 um from any cell to an
+island with a free flop, mux2 and NAND2.
+
+Gate inputs are held low and flop resets high by the island's ties, outputs
+are open, and the gates and ties are dont_touch. The flops keep D tied but
+take their clock before clock-tree synthesis, from clk_video or, for the
+three islands nearest the register file, from clk_reg, so that the tree
+builder balances them as sinks and a metal-only change never adds a sink to a
+built tree. They are not dont_touch, because the tree builder must connect
+them. The spare flops are not scan flops and are left out of the chains. The
+project's own checks that count flops or scan cells exempt ``spare_*`` by
+name.
+
+Spare figures (scripts/spares.tcl) are given in the integration notes with
+the island table.
+
+Metal-only change for revision B
+--------------------------------
+
+Revision B adds CONTROL[3:2] DETECT_MODE and a new IDENTITY. It is taken onto
+the spares of the routed database of cup_top_eco as its own level,
+cup_top_fix. Its RTL, model, testbench and specification are patches in
+eco/revb, applied by make to a copy under build/revb, so that rtl/ and tb/
+stay revision A.
+
+The change reaches the existing logic at a few points only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - in the base
+     - change
+   * - register port
+     - reg_req, reg_we, reg_ack, reg_addr[7:2], reg_wdata[3:2], after their
+       input buffers
+     - new loads (decode of CONTROL and IDENTITY)
+   * - holding and pending copies
+     - the enables of the clock gates regs.gate_config_hold and
+       regs.gate_pending
+     - new loads (enable of each spare register)
+   * - active copy
+     - the enable of the clock gate field_ctrl.settings_gate
+     - new load
+   * - resets
+     - a reset net of the same tree near each spare flop, with at most seven
+       loads
+     - new load
+   * - the detector's flag
+     - net detect.read_flag, kept by synthesis for this purpose
+     - its driver moves to a new net, and the patch drives the old net
+   * - read data
+     - the D pins of regs.reg_rdata[3:0]
+     - each D pin moves to a new net driven by the patch
+
+The read data needs only a correction of revision A's next state, because
+revision A reads 0 at CONTROL[3:2] and IDENTITY bit 1 and 1 at IDENTITY bit
+0. With ``read_x`` a read access that decodes register ``x``, the new D of
+reg_rdata[0] is the old D and not read_identity, bit 1 the old D or
+read_identity, and bits 3:2 the old D or read_control and DETECT_MODE. The
+blend's flag becomes ``mode == 2 | (mode != 1 & flag)``.
+
+The patch is synthesised onto the spare types alone, and each of its cells
+is mapped onto the nearest free spare of its type: the register file and
+holding stages onto clk_reg spare flops, the pending and active stages onto
+clk_video ones. The chosen spares' inputs leave their tie nets and their
+dont_touch is cleared. The nets whose connections changed are then routed
+with every other net held as it was, and the result is extracted and timed on
+the revised kit. No instance is added, removed, resized or moved, fill
+included, which the level's frozen check holds (base layers, pins, pin order
+and outline). A setup, hold or electrical repair may use only spare cells.
+
+The eight new flops are not in a scan chain, so scan does not test them or
+the logic in front of them. That loss of coverage is stated in revision B's
+specification.

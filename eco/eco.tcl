@@ -267,45 +267,6 @@ repair_design -slew_margin 10 -cap_margin 10
 # still within 10% of a limit gets an sg13g2_buf_4 beside it, which takes all
 # its loads. The margin is that of repair_design, since new wires beside a
 # net add to its coupling.
-proc drivers_over { fraction } {
-  set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4
-  set checks [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach line [split $checks \n] {
-    if { [regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line match inst_name pin_name limit value] \
-           && $value > $fraction * $limit } {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if { $inst == "NULL" } {
-        error "eco: no instance $inst_name in the database"
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      dict set drivers [$net getName] [$net getFirstOutput]
-    }
-  }
-  return $drivers
-}
-
-proc buffer_drivers { drivers } {
-  global block buffer_master electrical_fixes summary
-  set added {}
-  dict for {net_name driver} $drivers {
-    if { $driver == "NULL" } {
-      puts $summary "electrical: $net_name has no cell driver, left as it is"
-      continue
-    }
-    set net [$block findNet $net_name]
-    set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
-    set buffer [buffer_loads $buffer_master $net electrical_$electrical_fixes $loads {*}[[$driver getInst] getLocation]]
-    [[$buffer findITerm X] getNet] setSigType [$net getSigType]
-    puts $summary "electrical: [llength $loads] loads of $net_name behind electrical_$electrical_fixes"
-    lappend added $buffer
-    incr electrical_fixes
-  }
-  return $added
-}
-
 set buffer_master [$db findMaster sg13g2_buf_4]
 set electrical_fixes 0
 buffer_drivers [drivers_over 0.9]
@@ -393,30 +354,7 @@ puts $summary "electrical violations $electrical"
 # the extraction gets an sg13g2_buf_4 beside it, and only the nets of the new
 # buffers are routed again.
 if { $electrical > 0 } {
-  remove_fillers
-  global_route -start_incremental
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set round [buffer_drivers [drivers_over 1.0]]
-  detailed_placement
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-  check_placement -verbose
-  foreach buffer $round {
-    foreach iterm [list [$buffer findITerm A] [$buffer findITerm X]] {
-      set net [$iterm getNet]
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_round.rpt
+  set round [buffer_round]
   puts $summary "electrical round: [llength $round] buffers, [expr { 2 * [llength $round] }] nets routed again"
   route_and_fill
 

@@ -70,11 +70,12 @@ proc timing_summary { file label } {
 
 # Antennas that the router left get diodes for two rounds. A net that still
 # breaks the rule is then ripped up and routed again, because its diodes join
-# it above the layer at fault.
+# it above the layer at fault, and each reroute is followed by another diode
+# round, since the new wire can break the rule elsewhere.
 proc antenna_rounds { diode_master drc_report antenna_report } {
   set block [ord::get_db_block]
-  for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
-    if { $round < 2 } {
+  for { set round 0 } { $round < 6 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
+    if { $round in {0 1 3 5} } {
       repair_antennas [$diode_master getName] -iterations 1 -ratio_margin 10
     } else {
       set file [open $antenna_report]
@@ -114,4 +115,75 @@ proc buffer_loads { master net name loads x y } {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# drivers over a fraction of their slew or capacitance limit, by net
+proc drivers_over { fraction } {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4
+  set checks [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $checks \n] {
+    if { [regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line match inst_name pin_name limit value] \
+           && $value > $fraction * $limit } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if { $inst == "NULL" } {
+        error "$::stage: no instance $inst_name in the database"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      dict set drivers [$net getName] [$net getFirstOutput]
+    }
+  }
+  return $drivers
+}
+
+proc buffer_drivers { drivers } {
+  global block buffer_master electrical_fixes summary
+  set added {}
+  dict for {net_name driver} $drivers {
+    if { $driver == "NULL" } {
+      puts $summary "electrical: $net_name has no cell driver, left as it is"
+      continue
+    }
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+    set buffer [buffer_loads $buffer_master $net electrical_$electrical_fixes $loads {*}[[$driver getInst] getLocation]]
+    [[$buffer findITerm X] getNet] setSigType [$net getSigType]
+    puts $summary "electrical: [llength $loads] loads of $net_name behind electrical_$electrical_fixes"
+    lappend added $buffer
+    incr electrical_fixes
+  }
+  return $added
+}
+
+# One round of buffers on the drivers over their limit, on a routed
+# database: only the new buffers move, and only their nets lose their wires.
+proc buffer_round { } {
+  set block [ord::get_db_block]
+  remove_fillers
+  global_route -start_incremental
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set round [buffer_drivers [drivers_over 1.0]]
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+  foreach buffer $round {
+    foreach iterm [list [$buffer findITerm A] [$buffer findITerm X]] {
+      set net [$iterm getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  return $round
 }

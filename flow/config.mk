@@ -9,7 +9,9 @@ export BUILD_DIR = $(PROJECT_DIR)/build/$(DESIGN_NAME)
 export NUM_CORES = 8
 
 # sources
-export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+# revision B's synthesis names its own design file
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/cup_top.func.sdc
 
 # kit views
@@ -49,6 +51,7 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9876
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 
 # floorplan
 export PLACE_SITE = CoreSite
@@ -99,3 +102,10 @@ export GPL_TIMING_DRIVEN = 1
 export FLOP_PADDING_SITES = 1
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
+
+# spare islands: no cell further than SPARE_REACH um from an island's
+# anchor, named on a grid of SPARE_PITCH um; the islands nearest the clk_reg
+# registers clock their flops from clk_reg
+export SPARE_PITCH = 200
+export SPARE_REACH = 180
+export SPARE_REG_ISLANDS = 3

@@ -161,6 +161,12 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 
 # legalisation
 detailed_placement
+
+# Spare cells for metal-only changes, on the legal placement with the port
+# and repair buffers in it, so that the islands reach every cell; the
+# legaliser then moves only the islands and the cells in their way
+source [file dirname [info script]]/spares.tcl
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies

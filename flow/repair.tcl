@@ -58,19 +58,111 @@ lassign [timing_summary $summary "routed, extracted, before repair"] setup hold
 set electrical [electrical_count]
 puts $summary "electrical violations $electrical"
 
-# every cell as it stands
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-    [$inst getPlacementStatus]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
+# every cell and the pins of every net as they stand
+proc cell_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
   }
-  dict set pins_before [$net getName] [net_pins $net]
+  return $states
 }
+
+proc net_states { } {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      dict set states [$net getName] [net_pins $net]
+    }
+  }
+  return $states
+}
+
+# A gate that the router left on a long Metal2 piece gets a buffer of
+# sg13g2_buf_16 ahead of it, whose input has 6.4 times its gate area.
+proc antenna_gates { report } {
+  global antenna_fixes summary
+  set block [ord::get_db_block]
+  set antenna_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+  set net_name ""
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^Net: (\S+)} $line match net_name] } {
+      continue
+    }
+    if { $net_name == "" || ![regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line match inst_name pin_name] } {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set name antenna_gate_$antenna_fixes
+    buffer_loads $antenna_buffer $net $name [list $iterm] {*}[[$iterm getInst] getLocation]
+    puts $summary "antenna: $inst_name/$pin_name on $net_name behind $name"
+    incr antenna_fixes
+  }
+  close $file
+}
+
+# New and resized cells are legalised while the rest stay, and every net
+# whose pins changed or moved loses its wire, to be routed again.
+proc legalise_and_release { before pins_before } {
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      incr added
+      $inst setPlacementStatus PLACED
+    } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+      incr resized
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      $inst setPlacementStatus [lindex [dict get $before $name] 4]
+    }
+  }
+  check_placement -verbose
+
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [lrange [dict get $before $name] 0 3] != \
+           [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins [net_pins $net]
+    set changed [expr { ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins }]
+    foreach iterm [$net getITerms] {
+      if { [dict exists $moved [[$iterm getInst] getName]] } {
+        set changed 1
+      }
+    }
+    if { $changed } {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  return "$added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
+}
+
+set before [cell_states]
+set pins_before [net_states]
 
 remove_fillers
 global_route -start_incremental
@@ -100,30 +192,8 @@ dict for {net_name loads} [clock_slews 0.14] {
   incr clock_fixes
 }
 
-# A gate that the router left on a long Metal2 piece gets a buffer of
-# sg13g2_buf_16 ahead of it, whose input has 6.4 times its gate area.
-set antenna_buffer [$db findMaster sg13g2_buf_16]
 set antenna_fixes 0
-set net_name ""
-set file [open $reports/8_route_antenna.rpt]
-foreach line [split [read $file] \n] {
-  if { [regexp {^Net: (\S+)} $line match net_name] } {
-    continue
-  }
-  if { $net_name == "" || ![regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line match inst_name pin_name] } {
-    continue
-  }
-  set net [$block findNet $net_name]
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  if { ![$iterm isInputSignal] } {
-    continue
-  }
-  set name antenna_gate_$antenna_fixes
-  buffer_loads $antenna_buffer $net $name [list $iterm] {*}[[$iterm getInst] getLocation]
-  puts $summary "antenna: $inst_name/$pin_name on $net_name behind $name"
-  incr antenna_fixes
-}
-close $file
+antenna_gates $reports/8_route_antenna.rpt
 
 # unchanged cells stay where they are; new and resized ones are legalised
 foreach inst [$block getInsts] {
@@ -146,58 +216,10 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 0.08 -verbose
 set_case_analysis 0 $scan_enable
 
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    incr added
-    $inst setPlacementStatus PLACED
-  } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
-    incr resized
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    $inst setPlacementStatus [lindex [dict get $before $name] 4]
-  }
-}
-check_placement -verbose
-
-# nets whose pins changed or moved are routed again
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [lrange [dict get $before $name] 0 3] != \
-         [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set pins [net_pins $net]
-  set changed [expr { ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins }]
-  foreach iterm [$net getITerms] {
-    if { [dict exists $moved [[$iterm getInst] getName]] } {
-      set changed 1
-    }
-  }
-  if { $changed } {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
+set changes [legalise_and_release $before $pins_before]
 global_route -end_incremental -congestion_report_file $reports/9_repair_congestion.rpt
-puts "repair: $added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
-puts $summary "repair: $added cells added, $resized resized, [dict size $moved] moved or new, $rerouted nets routed again"
+puts "repair: $changes"
+puts $summary "repair: $changes"
 
 detailed_route -output_drc $reports/9_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
 antenna_rounds $diode_master $reports/9_repair_drc.rpt $reports/9_repair_antenna.rpt
@@ -206,11 +228,72 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# extracted in another session, since it may be routed again below
 write_db $::env(BUILD_DIR)/9_repair.odb
-extract_corners $::env(BUILD_DIR)/9_repair
+extract_apart $::env(BUILD_DIR)/9_repair.odb $::env(BUILD_DIR)/9_repair
 lassign [timing_summary $summary "routed, extracted, after repair"] setup hold
 set electrical [electrical_count]
 puts $summary "electrical violations $electrical"
+
+# Cells that the repair added were judged on estimated wires, so a routed net
+# of theirs can still break a limit. Each driver over a limit on the
+# extraction gets an sg13g2_buf_4 beside it, and only the new buffers' nets are
+# routed again.
+if { $electrical > 0 } {
+  set buffer_master [$db findMaster sg13g2_buf_4]
+  set electrical_fixes 0
+  set round [buffer_round]
+  puts $summary "electrical round: [llength $round] buffers, [expr { 2 * [llength $round] }] nets routed again"
+  detailed_route -output_drc $reports/9_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
+  antenna_rounds $diode_master $reports/9_repair_drc.rpt $reports/9_repair_antenna.rpt
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+
+  write_db $::env(BUILD_DIR)/9_repair.odb
+  extract_apart $::env(BUILD_DIR)/9_repair.odb $::env(BUILD_DIR)/9_repair
+  lassign [timing_summary $summary "after the electrical round, extracted"] setup hold
+  set electrical [electrical_count]
+  puts $summary "electrical violations $electrical"
+}
+# A second round on the extracted result, where rerouting took setup below
+# half the margin or the router left an antenna: each such gate gets its
+# buffer, setup and hold are repaired again on the extraction, and only what
+# changed is routed again.
+set antennas [check_antennas -report_file $reports/9_repair_antenna.rpt]
+if { $setup < 0.04 || $antennas > 0 } {
+  set before [cell_states]
+  set pins_before [net_states]
+  remove_fillers
+  global_route -start_incremental
+  antenna_gates $reports/9_repair_antenna.rpt
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_case_analysis 0 $scan_enable
+  repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffer_removal -verbose
+  unset_case_analysis $scan_enable
+  repair_timing -hold -hold_margin 0.08 -verbose
+  set_case_analysis 0 $scan_enable
+  set changes [legalise_and_release $before $pins_before]
+  global_route -end_incremental
+  puts "repair: second round, $changes"
+  puts $summary "second round: $changes"
+  detailed_route -output_drc $reports/9_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
+  antenna_rounds $diode_master $reports/9_repair_drc.rpt $reports/9_repair_antenna.rpt
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+
+  write_db $::env(BUILD_DIR)/9_repair.odb
+  extract_apart $::env(BUILD_DIR)/9_repair.odb $::env(BUILD_DIR)/9_repair
+  lassign [timing_summary $summary "after the second round, extracted"] setup hold
+  set electrical [electrical_count]
+  puts $summary "electrical violations $electrical"
+}
+
 set markers 0
 if { [file exists $reports/9_repair_drc.rpt] } {
   set file [open $reports/9_repair_drc.rpt]

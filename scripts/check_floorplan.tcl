@@ -344,12 +344,17 @@ item routing_layers [expr { [setting MIN_ROUTING_LAYER] == "Metal2" && [setting 
 regsub {_[0-9]+$} [setting SCAN_FLOP] {_*} scan_family
 set banned {}
 set plain {}
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if { $master == "sg13g2_sdfbbp_1" || [string match sg13g2_dlygate* $master] } {
     lappend banned "[$inst getName] ($master)"
   } elseif { [string match sg13g2_*df* $master] && ![string match $scan_family $master] } {
-    lappend plain "[$inst getName] ($master)"
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+    } else {
+      lappend plain "[$inst getName] ($master)"
+    }
   }
 }
 set dont_use [setting DONT_USE_CELLS]
@@ -358,7 +363,7 @@ set allowed [expr { "sg13g2_sdfbbp_1" ni $dont_use || "sg13g2_dlygate4sd1_1" ni 
 item banned_cells [expr { [llength $banned] == 0 && !$allowed }] \
   "[llength $banned] instances of sg13g2_sdfbbp_1 or a delay cell, [expr { $allowed ? "not all" : "all" }] in DONT_USE_CELLS [lrange $banned 0 4]"
 item scan_flops [expr { [setting SCAN_FLOP] == "sg13g2_sdfrbpq_1" && [llength $plain] == 0 }] \
-  "[llength $plain] flops other than $scan_family [lrange $plain 0 4]"
+  "[llength $plain] flops other than $scan_family, spares ($spare_flops) aside [lrange $plain 0 4]"
 
 # pin order against the committed table
 set status [catch { exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] check_pin_table.tcl] 2>@1 } output]

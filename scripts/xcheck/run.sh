@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/xcheck/run.sh [--netlist FILE | --layout FILE | --bad]
+# usage: scripts/xcheck/run.sh [--design FILE] [--netlist FILE | --layout FILE | --bad]
 
 set -u
 
@@ -14,8 +14,14 @@ give_up() {
 
 mode=rtl
 netlist=
+design_file=design.json
 while [ $# -gt 0 ]; do
   case $mode,$1 in
+    *,--design)
+      design_file=${2:-}
+      [ -r "$design_file" ] || give_up "design file: no file at '$design_file'"
+      shift 2
+      ;;
     rtl,--netlist)
       mode=netlist
       netlist=$(realpath -e "${2:-}" 2>/dev/null) || give_up "netlist: no file at '${2:-}'"
@@ -31,13 +37,16 @@ while [ $# -gt 0 ]; do
       shift
       ;;
     *)
-      echo "usage: $0 [--netlist FILE | --layout FILE | --bad]"
+      echo "usage: $0 [--design FILE] [--netlist FILE | --layout FILE | --bad]"
       exit 2
       ;;
   esac
 done
 
 work=$root/build/xcheck/$mode
+if [ "$design_file" != design.json ]; then
+  work=$work-$(basename "$(dirname "$(realpath "$design_file")")")
+fi
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -52,8 +61,8 @@ done
 
 # RTL files, and for the bad case a patched copy of them
 python=${PYTHON_EXE:-python3}
-files=$($python -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || give_up "design.json: no file list"
+files=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
+  || give_up "$design_file: no file list"
 
 source_root=$root
 if [ $mode = bad ]; then

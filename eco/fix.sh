@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# usage: eco/fix.sh, with the flow's settings in the environment and
+# BUILD_DIR, ECO_KIT and FIX_START set by make
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=$BUILD_DIR
+work=$build/fix
+rm -rf "$work"
+mkdir -p "$work" "$build/reports" "$build/final"
+openroad="openroad -no_init -no_splash -exit -threads $NUM_CORES"
+
+# revision B's patch on spare cell types
+FIX_PATCH=$work/patch.v yosys -c eco/revb/patch_synth.tcl > "$work/patch_synth.log"
+
+# Mapping onto the spares, and the changed nets routed with every other net
+# held. Where a held signal wire covers a chosen spare's pin, routing ends
+# with violations: the second attempt then routes those few held nets again
+# with the changed ones, and the third maps the patch away from the islands
+# at fault.
+: > "$work/avoid.txt"
+: > "$work/release.txt"
+for attempt in 1 2 3; do
+  if [ $attempt -ne 2 ]; then
+    : > "$work/release.txt"
+    FIX_DB=$FIX_START FIX_PATCH=$work/patch.v FIX_OUT=$work/mapped.odb FIX_AVOID=$work/avoid.txt \
+      FIX_TABLE=$build/reports/spare_map.txt FIX_NETS=$work/nets.txt \
+      $openroad eco/fix_map.tcl
+  fi
+  cat "$work/nets.txt" "$work/release.txt" > "$work/route_nets.txt"
+  rm -rf "$work/route"
+  if ROUTE_DB=$work/mapped.odb ROUTE_NETS=$work/route_nets.txt ROUTE_OUT=$work/routed.odb \
+       ROUTE_WORK=$work/route ROUTE_THREADS=$NUM_CORES \
+       $openroad eco/route_held.tcl; then
+    break
+  fi
+  if [ $attempt -eq 3 ]; then
+    echo "fix: the changed nets did not route cleanly in three attempts" >&2
+    exit 1
+  fi
+  FIX_MAPPED=$work/mapped.odb FIX_DRC=$work/route/route_drc.rpt FIX_NETS=$work/nets.txt \
+    FIX_AVOID=$work/avoid.txt FIX_RELEASE=$work/release.txt \
+    $openroad eco/fix_avoid.tcl
+done
+cp "$work/release.txt" "$build/reports/fix_released_nets.txt"
+
+# extraction, timing and views
+FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl

@@ -1,0 +1,92 @@
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/../flow/extract.tcl
+set ::stage fix
+set ::clock_tree_built 1
+
+set start [file normalize $::env(FIX_START)]
+set routed [file normalize $::env(FIX_ROUTED)]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set final $build/final
+set design $::env(DESIGN_NAME)
+file mkdir $reports $final
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# every instance of the start, fill included, with master, place and orientation
+proc instances { database } {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $database
+  set cells [dict create]
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  odb::dbDatabase_destroy $db
+  return $cells
+}
+set before [instances $start]
+
+load_stage $routed
+read_sdc [file dirname [info script]]/revb/cup_top_fix.sdc
+source $eco_set_rc
+set block [ord::get_db_block]
+write_db $final/$design.odb
+
+# revision B on the revised kit, extracted
+set summary [open $reports/fix.txt w]
+puts $summary "start $start\nkit $eco_kit"
+extract_apart $final/$design.odb $final/$design
+lassign [timing_summary $summary "revision B on spares, extracted"] setup hold
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count] }]
+puts $summary "electrical violations $electrical"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/fix_electrical.rpt
+set antennas [check_antennas -report_file $reports/fix_antenna.rpt]
+puts $summary "antenna violations $antennas"
+
+# the base layers against the start: no instance added, removed, resized or
+# moved, fill included
+set changes {}
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { ![dict exists $before $name] } {
+    lappend changes "added $name"
+  } elseif { [dict get $before $name] != $state } {
+    lappend changes "changed $name: [dict get $before $name] to $state"
+  }
+}
+foreach name [dict keys $before] {
+  if { ![dict exists $now $name] } {
+    lappend changes "removed $name"
+  }
+}
+puts $summary "base layers: [dict size $before] instances of the start, [llength $changes] changed"
+foreach line [lrange $changes 0 19] {
+  puts $summary "  $line"
+}
+close $summary
+
+# views
+write_def $final/$design.def
+write_verilog -remove_cells $fill_masters $final/$design.v
+set macro_gds {}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  lappend macro_gds [file join [file dirname [file dirname $lef]] gds [file rootname [file tail $lef]].gds]
+}
+exec klayout -zz -r [file dirname [info script]]/../flow/stream.py \
+  -rd design=$design \
+  -rd def_file=$final/$design.def \
+  -rd lefs=[join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] \
+  -rd gds=[join [concat $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $macro_gds]] \
+  -rd tech=$::env(PLATFORM_DIR)/sg13g2.lyt \
+  -rd layer_map=$::env(PLATFORM_DIR)/sg13g2.map \
+  -rd out=$final/$design.gds >@ stdout 2>@ stderr
+
+puts "fix: setup $setup ns, hold $hold ns, $electrical electrical, $antennas antenna violations,\
+  [llength $changes] base-layer changes"
+if { [llength $changes] } {
+  error "fix: the base layers changed, see $reports/fix.txt"
+}

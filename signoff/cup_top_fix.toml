@@ -1,0 +1,97 @@
+# Revision B on the spares of cup_top_eco's routed database, by a metal-only
+# change (eco/fix.sh). The design file names revision B's patched copy under
+# build/revb, which make revb writes.
+include = "signoff/cup_top.limits.toml"
+design = "eco/revb/design.json"
+patience = 4
+
+[vars]
+build = "build/cup_top_fix"
+start = "build/cup_top_eco"
+kit = "build/eco_kit"
+
+# synth is revision B's own synthesis, which equiv compares the layout with
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/final/cup_top.odb"
+gds = "$build/final/cup_top.gds"
+
+# only metal and vias may change: every cell in its place, fill too
+[frozen]
+start = "$start/final/cup_top.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# the rule revision's kit, as eco/revise_kit.py writes it
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cup_top.func.sdc", "eco/revb/cup_top_fix.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cup_top.shift.sdc", "eco/revb/cup_top_fix.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.config_request*", "regs.status_answer*"]
+reason = "configuration request and status answer toggles, clk_reg to clk_video, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.config_answer*", "regs.status_request*", "regs.video_up*"]
+reason = "configuration answer and status request toggles and the video-domain up flag, clk_video to clk_reg, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.config_hold*"]
+reason = "configuration holding register, still while its request is in flight; the video side loads it through a clock gate enabled by the synchronised request"
+
+# DETECT_MODE's holding register, on two spare flops of a clk_reg island
+[[crossing]]
+scheme = "qualified"
+from = ["SPARE_HOLD_0", "SPARE_HOLD_1"]
+reason = "DETECT_MODE's holding register (regs.hold_mode), loaded with the configuration and still while its request is in flight; the video side's pending copy loads it through a mux enabled by the synchronised request (config_take)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.status_hold*"]
+reason = "status holding register, still while its request is in flight; the register side loads it when the synchronised request changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_video_n", "rst_fab_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by a two-flop synchroniser of its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into nine chains at layout; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and no register field lies above bit 25 of the write data"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next; they are transparent only in shift and hold no functional state"
+
+[[goal]]
+figure = "nets_rerouted"
