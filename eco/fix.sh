@@ -44,5 +44,32 @@ for attempt in 1 2 3; do
 done
 cp "$work/release.txt" "$build/reports/fix_released_nets.txt"
 
+# A changed net that breaks the antenna rule takes a spare diode and is routed
+# again, every other net held as before.
+FIX_ROUTED=$work/routed.odb FIX_OUT=$work/diodes.odb FIX_DIODE_NETS=$work/diode_nets.txt \
+  FIX_DIODE_REPORT=$work/antenna_before_diodes.rpt \
+  $openroad eco/fix_diodes.tcl
+cp "$work/diode_nets.txt" "$build/reports/fix_diode_nets.txt"
+: > "$work/diode_release.txt"
+for attempt in 1 2; do
+  [ -s "$work/diode_nets.txt" ] || break
+  cat "$work/diode_nets.txt" "$work/diode_release.txt" > "$work/diode_route_nets.txt"
+  rm -rf "$work/route_diodes"
+  if ROUTE_DB=$work/diodes.odb ROUTE_NETS=$work/diode_route_nets.txt ROUTE_OUT=$work/routed_diodes.odb \
+       ROUTE_WORK=$work/route_diodes ROUTE_THREADS=$NUM_CORES \
+       $openroad eco/route_held.tcl; then
+    mv "$work/routed_diodes.odb" "$work/routed.odb"
+    cat "$work/diode_release.txt" >> "$build/reports/fix_released_nets.txt"
+    break
+  fi
+  if [ $attempt -eq 2 ]; then
+    echo "fix: the diode nets did not route cleanly, so the result keeps its antenna violations" >&2
+    break
+  fi
+  FIX_MAPPED=$work/diodes.odb FIX_DRC=$work/route_diodes/route_drc.rpt FIX_NETS=$work/diode_nets.txt \
+    FIX_AVOID=$work/diode_avoid.txt FIX_RELEASE=$work/diode_release.txt \
+    $openroad eco/fix_avoid.tcl
+done
+
 # extraction, timing and views
 FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl

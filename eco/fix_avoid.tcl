@@ -30,7 +30,7 @@ foreach line [split [read $channel] \n] {
       if { ![regexp {^net:(.+)$} $source match name] } {
         continue
       }
-      set name [string map {\\ {}} $name]
+
       set net [$block findNet $name]
       if { $net == "NULL" || $name in $listed || $name in $release } {
         continue

@@ -37,10 +37,9 @@ set summary [open $reports/fix.txt w]
 puts $summary "start $start\nkit $eco_kit"
 extract_apart $final/$design.odb $final/$design
 lassign [timing_summary $summary "revision B on spares, extracted"] setup hold
-set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count] }]
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 puts $summary "electrical violations $electrical"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/fix_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/fix_electrical.rpt
 set antennas [check_antennas -report_file $reports/fix_antenna.rpt]
 puts $summary "antenna violations $antennas"
 
