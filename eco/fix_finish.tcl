@@ -89,3 +89,37 @@ puts "fix: setup $setup ns, hold $hold ns, $electrical electrical, $antennas ant
 if { [llength $changes] } {
   error "fix: the base layers changed, see $reports/fix.txt"
 }
+
+# picture: cells without fill, unused spares green, used ones red
+set marks [open $reports/fix_marks.txt w]
+set scale [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && ![string match spare_* [[$iterm getNet] getName]] \
+           && [[$iterm getMTerm] getSigType] ni {POWER GROUND CLOCK} && [[$iterm getMTerm] getName] ni {CLK} } {
+      set used 1
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $scale }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $scale }]
+  set half [expr { $used ? 8 : 4 }]
+  puts $marks [format "%s %.2f %.2f %.2f %.2f" [expr { $used ? "used" : "spare" }] \
+    [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]]
+}
+close $marks
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $fill_masters } {
+    odb::dbInst_destroy $inst
+  }
+}
+write_def $build/fix_picture.def
+exec klayout -b -r [file dirname [info script]]/fix_picture.py \
+  -rd design=$build/fix_picture.def \
+  -rd lefs=[join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] \
+  -rd marks=$reports/fix_marks.txt \
+  -rd png=$reports/fix_final.png >@ stdout 2>@ stderr
