@@ -15,13 +15,16 @@ FIX_PATCH=$work/patch.v yosys -c eco/revb/patch_synth.tcl > "$work/patch_synth.l
 
 # Mapping onto the spares, and the changed nets routed with every other net
 # held. Where a held signal wire covers a chosen spare's pin, routing ends
-# with violations: the second attempt then routes those few held nets again
-# with the changed ones, and the third maps the patch away from the islands
-# at fault.
+# with violations. The next attempt then routes those few held nets again
+# with the changed ones, or, where the violations name no held signal net
+# not yet released, maps the patch away from the islands at fault.
 : > "$work/avoid.txt"
 : > "$work/release.txt"
-for attempt in 1 2 3; do
-  if [ $attempt -ne 2 ]; then
+attempt=0
+remap=1
+while true; do
+  attempt=$((attempt + 1))
+  if [ $remap -eq 1 ]; then
     : > "$work/release.txt"
     FIX_DB=$FIX_START FIX_PATCH=$work/patch.v FIX_OUT=$work/mapped.odb FIX_AVOID=$work/avoid.txt \
       FIX_TABLE=$build/reports/spare_map.txt FIX_NETS=$work/nets.txt \
@@ -34,14 +37,18 @@ for attempt in 1 2 3; do
        $openroad eco/route_held.tcl; then
     break
   fi
-  if [ $attempt -eq 3 ]; then
-    echo "fix: the changed nets did not route cleanly in three attempts" >&2
+  if [ $attempt -eq 5 ]; then
+    echo "fix: the changed nets did not route cleanly in five attempts" >&2
     exit 1
   fi
+  released=$(wc -l < "$work/release.txt")
   FIX_MAPPED=$work/mapped.odb FIX_DRC=$work/route/route_drc.rpt FIX_NETS=$work/nets.txt \
     FIX_AVOID=$work/avoid.txt FIX_RELEASE=$work/release.txt \
     $openroad eco/fix_avoid.tcl
+  remap=$([ "$(wc -l < "$work/release.txt")" -gt "$released" ] && echo 0 || echo 1)
+  echo "fix: attempt $attempt failed, next $([ $remap -eq 1 ] && echo "maps the patch again" || echo "releases held nets")"
 done
+echo "fix: routed in attempt $attempt"
 cp "$work/release.txt" "$build/reports/fix_released_nets.txt"
 
 # A changed net that breaks the antenna rule takes a spare diode and is routed

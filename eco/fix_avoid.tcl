@@ -19,6 +19,12 @@ close $channel
 
 set violations {}
 set release {}
+set released {}
+if { [file readable $::env(FIX_RELEASE)] } {
+  set channel [open $::env(FIX_RELEASE)]
+  set released [split [string trim [read $channel]] \n]
+  close $channel
+}
 set blocked_by_clock 0
 set channel [open $::env(FIX_DRC)]
 foreach line [split [read $channel] \n] {
@@ -32,7 +38,7 @@ foreach line [split [read $channel] \n] {
       }
 
       set net [$block findNet $name]
-      if { $net == "NULL" || $name in $listed || $name in $release } {
+      if { $net == "NULL" || $name in $listed || $name in $release || $name in $released } {
         continue
       }
       if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {

@@ -1,0 +1,92 @@
+Run r11: spare cells, both levels on the new base, and revision B on metal
+===========================================================================
+
+Run r11 builds release 1.1 on this machine kind (15 cores, eight threads):
+cup_top with spare islands in its base layers, cup_top_eco on that base, and
+revision B taken onto the spares of cup_top_eco's routed database as the
+level cup_top_fix. It was built in a fresh copy of the repository, with
+build/ a link to an empty folder under /var/cache. It was not one ``make
+signoff``. The frozen level was built by ``make eco-checks`` from the
+working tree of that morning, and its repair stage was then changed and the
+build resumed from that stage (see below); the stages before it were found
+unchanged. The copy was then set to commit b118b75, whose inputs of every
+frozen and ECO stage are the same, and ``make fix``, ``make eco-checks``,
+``make fix-checks`` and ``signoff run`` of each level with ``--record``
+followed in the same build folder. A single clean ``make signoff`` of the
+release commit was not run in this session.
+
+Spare islands
+-------------
+
+The first trial build (s1) placed the islands right after global placement.
+The frame-store bus's port buffers, which buffer_ports adds after that, then
+sat up to 505 um from an island, because the islands had been placed from
+their unlegalised positions over the macros. The islands are now placed on
+the legal placement, once the port and repair buffers are in it, and the
+legaliser runs again for them. Two further trials (placement to clock tree
+only) compared a reach of 180 um with one of 170 um that also counted the
+macros' clock pins: both left clock-tree buffers 257.4 um away, and the
+second cost 2.85% of the area, so 180 um stays.
+
+.. list-table:: Spares of run r11 (scripts/spares.tcl, frozen level)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - islands
+     - 58, three of them on clk_reg (spare_x0_y6, spare_x1_y5, spare_x1_y6)
+   * - spare cells
+     - 986, of which 116 flops (110 on the clk_video tree, 6 on clk_reg,
+       6 to 21 buffers below the port)
+   * - area
+     - 14,207 um2, 2.64% of 538,124 um2 of standard cells (limit 1 to 3%)
+   * - largest distance to an island with a free flop, mux2 and NAND2
+     - 291.7 um (hold buffer hold13838); 33 of 32,663 cells beyond the
+       200 um target, so the item is pending
+
+Frozen level
+------------
+
+The repair stage's first pass ended, after rerouting the repaired nets, with
+setup at -0.015 ns and one antenna violation on the scan enable net net14583
+(read -0.054 ns by the final stage). Extra diode and reroute rounds did not
+clear the antenna: in the trial build s1 a diode was inserted four times on
+the same net and the ratio stayed at 299.5 against 200, because each diode
+joined above Metal2. The repair stage now takes a second round on the
+extracted result when setup is below half the 0.08 ns margin or an antenna
+is left: each antenna gate gets a buf_16 ahead of it, setup and hold are
+repaired again, and only what changed is routed again. It also gained an
+electrical round, as the ECO has, which s1 needed for one 316 fF driver.
+
+.. list-table:: Frozen level, repair stage, slow corner setup and fast corner hold
+   :header-rows: 1
+
+   * - step
+     - setup
+     - hold
+     - antenna
+   * - routed, before repair
+     - -0.729
+     - +0.026
+     - (repaired by two buffers)
+   * - after the first pass
+     - -0.015
+     - +0.073
+     - 1
+   * - after the second round (6 cells added, 13 nets routed)
+     - +0.129
+     - +0.080
+     - 0
+
+Stage times: synthesis 32 s, placement 256 s, stitching 61 s, tree 104 s,
+routing 1,315 s, repair 1,473 s (with the second round), final 42 s, ECO
+663 s.
+
+ECO level
+---------
+
+On the new base the rule-revision ECO resized 3,734 flops, added 35 cells,
+removed none and moved 302 start cells: 11.20% of the frozen database's
+33,657 instances. After the change and extraction, setup was +0.194 ns and
+hold +0.081 ns, with no electrical, DRC or antenna miss. No spare cell
+changed, because every spare type is allowed by the rule revision.
