@@ -177,7 +177,7 @@ revb-synth: revb
 fix: eco revb-synth
 	@$(FIX_ENV) $(STAGE) 12_fix $(FIX_BUILD)/final/$(DESIGN_NAME).gds \
 	  $(ECO_BUILD)/final/$(DESIGN_NAME).odb $(FIX_BUILD)/1_synth.v $(ECO_KIT)/manifest.txt \
-	  eco/fix.sh eco/fix_map.tcl eco/fix_avoid.tcl eco/fix_diodes.tcl eco/route_held.tcl \
+	  eco/fix.sh eco/fix_map.tcl eco/fix_avoid.tcl eco/fix_diodes.tcl eco/fix_buffers.tcl eco/route_held.tcl \
 	  eco/fix_finish.tcl eco/fix_picture.py eco/kit.tcl eco/revb/patch.sv eco/revb/patch_synth.tcl \
 	  eco/revb/cup_top_fix.sdc $(SDC_FILE) flow/extract.tcl flow/extract_apart.tcl flow/stream.py $(FLOW_COMMON) \
 	  -- eco/fix.sh

@@ -9,29 +9,31 @@ place the block, supply it, time it and test it. The function, ports and
 registers are defined in the specification (Macerata-CUP specification) and in
 the interface document (Macerata-CUP interface).
 
-The figures below come from run r10, whose record is "r10: release 1.0.1,
-one clean make signoff with margins and a build's own base". Run r10 built
-both levels with one ``make signoff`` from a clean clone of commit 409f230
-and signed off each: cup_top with 29 checks passed and cup_top_eco with
-30 checks passed, none failed or left pending. The grid and the scan chains are
-described from run r8. r10 built them with the same stages from the same
-floorplan, and its placement and chains have the same counts (29,055 placed
-cells, chains of 402 to 407 flops and 514); r10 differs from r8 from detailed
-routing on.
+Figures come from the run named with each. The figures of the three levels
+in the table at the end come from run r11 (release 1.1), whose sign-off is
+given in its run record. Some sections keep figures of run r10 (release
+1.0.1, no spare cells), whose placement and clock tree the spare islands
+changed only slightly; each names its run. The grid and the scan chains are
+described from run r8, and r11 keeps their counts (chains of 402 to 407
+flops and 514; the spare flops are in no chain).
 
 Levels and views
 ----------------
 
-The block is handed over at two levels. cup_top is the frozen design, built
-from the RTL by the flow of commit 409f230, as in run r10. cup_top_eco is the
-same design after the engineering change for the rule revision, made on the
-frozen routed database and signed off as a level of its own. Both levels
-keep the module name cup_top, so the views of each carry that name and the
-chip instantiates the same module whichever level it takes.
+The block is handed over at three levels. cup_top is the frozen design,
+revision A, built from the RTL by the flow, with spare islands in its base
+layers (run r11). cup_top_eco is the same design after the engineering change
+for the rule revision, made on the frozen routed database and signed off as a
+level of its own. cup_top_fix is revision B, made on the spares of
+cup_top_eco's routed database by changing metal and vias only, so it shares
+every base layer with cup_top_eco. All levels keep the module name cup_top,
+so the views of each carry that name and the chip instantiates the same
+module whichever level it takes. cup_top_fix differs from cup_top_eco at its
+ports only in behaviour: CONTROL[3:2] and IDENTITY.
 
 ``make handoff`` writes the views of each level into a folder of its own,
-build/handoff/cup_top for the frozen design and build/handoff/cup_top_eco for
-the ECO level. It then checks each set against the level's database. The logs
+build/handoff/cup_top for the frozen design, build/handoff/cup_top_eco for
+the ECO level and build/handoff/cup_top_fix for revision B. It then checks each set against the level's database. The logs
 of the hand-off and the verdicts of its check stay in the folder run beside
 the views.
 
@@ -545,10 +547,9 @@ the outline, the pins and their order, the macros and their places, and the
 ports of cup_top, so the chip needs no change of floorplan or netlist
 connections to take it. Its timing models, parasitics and GDS differ from the
 frozen level's. cup_top_eco is signed off as its own level against the
-revised kit. In run r10 the change resized 3,733 flops to their drive-2
-twins, added 44 cells and moved 256 (12.8% of the frozen database's 31,536
-instances changed), and the level signed off with setup +0.113 ns, hold
-+0.071 ns, 73.85 mW and an IR drop of 0.326%.
+revised kit. In run r11 the change resized 3,734 flops to their drive-2
+twins, added 35 cells and moved 302 (11.2% of the frozen database's
+instances changed), and left every spare cell as it was.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -591,42 +592,44 @@ Figures for integration
      - fixed at the RTL freeze
      - r8
    * - clk_video setup, slow corner
-     - +0.131 ns at sign-off
+     - +0.129 ns at sign-off
      - 0
-     - r10
+     - r11
    * - hold, fast corner
-     - +0.061 ns at sign-off
+     - +0.080 ns at sign-off
      - 0
-     - r10
+     - r11
    * - clk_fab and clk_reg setup, slow corner
-     - +1.911 ns and +6.414 ns, routed and extracted
+     - +2.007 ns and +6.717 ns, routed and extracted
      - 0
-     - r10
+     - r11
    * - clk_fab insertion delay
-     - 1.432 ns (scripts/targets.tcl, extracted at each corner)
+     - 1.483 ns (scripts/targets.tcl, extracted at each corner)
      - 2.7 ns
-     - r10
+     - r11
    * - clk_fab arrival at the bus flops
      - 1.359 ns mean latest (slow), 0.553 ns mean earliest (fast)
      -
      - r10
    * - static IR drop
-     - 0.304% on the worse rail, this level's share
+     - 0.328% on the worse rail (VSS), this level's share
      - 3% on each rail
-     - r10
+     - r11
    * - power
-     - 72.57 mW, bench run test=workload at the typical corner
+     - 76.68 mW, bench run test=workload at the typical corner, spare
+       flops clocked
      -
-     - r10
+     - r11
    * - slew and capacitance
-     - 0 pins over the slew limit (worst 0.455 ns, at a macro input) and 0
-       over the capacitance limit (worst 285.8 fF)
+     - 0 pins over the slew limit (worst 0.487 ns, at a macro input) and 0
+       over the capacitance limit (worst 282.5 fF)
      - 2.51 ns (0.595 ns at the macro inputs) and 300 fF at the slow corner
-     - r10
+     - r11
    * - cells
-     - 32,317, with 513,931 um2 of cell area without fill
+     - 33,649, with 538,124 um2 of cell area without fill, of which 986
+       spare cells and 14,207 um2
      -
-     - r10
+     - r11
    * - scan chains
      - nine, eight of 402 to 407 flops and one of 514
      -

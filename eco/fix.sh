@@ -80,3 +80,19 @@ done
 
 # extraction, timing and views
 FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl
+
+# A net of the change that breaks a slew or capacitance limit takes a spare
+# buf_4 and is routed again; the level is then extracted and timed anew.
+if grep -q VIOLATED "$build/reports/fix_electrical.rpt"; then
+  FIX_ROUTED=$work/routed.odb FIX_REPORT=$build/reports/fix_electrical.rpt FIX_OUT=$work/buffers.odb \
+    FIX_BUFFER_NETS=$work/buffer_nets.txt \
+    $openroad eco/fix_buffers.tcl
+  cp "$work/buffer_nets.txt" "$build/reports/fix_buffer_nets.txt"
+  cp "$build/reports/fix_electrical.rpt" "$build/reports/fix_electrical_before_buffers.rpt"
+  rm -rf "$work/route_buffers"
+  ROUTE_DB=$work/buffers.odb ROUTE_NETS=$work/buffer_nets.txt ROUTE_OUT=$work/routed_buffers.odb \
+    ROUTE_WORK=$work/route_buffers ROUTE_THREADS=$NUM_CORES \
+    $openroad eco/route_held.tcl
+  mv "$work/routed_buffers.odb" "$work/routed.odb"
+  FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl
+fi

@@ -124,3 +124,25 @@ own parasitics estimates.
      - 0
      - 513,931 and 521,275
      - r10_release.rst
+   * - s1
+     - working tree before d608f83 (islands placed before port buffering)
+     - trial build to cup_top_eco, fix stage tried on it; sign-off items
+       only: one antenna and one capacitance miss at the frozen level
+     - +0.234 (repair stage)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 531,939
+     - r11_release.rst
+   * - r11
+     - b118b75 for the frozen and ECO stages, 4ef48b6 for the fix level
+     - release 1.1: three levels with spare islands; see its record for how
+       the build was run
+     - R11_WNS
+     - 0
+     - R11_HOLD
+     - 0
+     - 0
+     - R11_AREA
+     - r11_release.rst
