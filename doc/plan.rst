@@ -699,8 +699,9 @@ island in the same square takes the suffix ``b``). Each island holds:
      - inputs at rest, at most eight loads a tie
 
 Every cell is allowed by the rule revision, so the engineering change of that
-revision leaves the islands as they are. Islands are placed after global
-placement, when the cells have their final neighbourhood. The first island
+revision leaves the islands as they are. Islands are placed in the placement
+stage, after global placement, on the legal placement with the port and
+repair buffers in it, and the legaliser then runs again. The first island
 goes to the cell nearest the centre of all logic, and each further one to the
 cell that is farthest from every island so far, until no cell is more than
 180 um from an island's anchor. An anchor is always a placed logic cell, so no
@@ -708,7 +709,9 @@ island falls in a macro keep-out, and cells of the bus stage regions count for
 the distance but never anchor an island. The legaliser then packs the island,
 three rows high, into the free sites round its anchor. The 180 um leave room
 for the island's own width within the target of 200 um from any cell to an
-island with a free flop, mux2 and NAND2.
+island with a free flop, mux2 and NAND2. Cells that the clock tree and the
+repairs add later are not seen by that rule, and a few of them lie beyond the
+target (run r11: 33 cells, worst 291.7 um).
 
 Gate inputs are held low and flop resets high by the island's ties, outputs
 are open, and the gates and ties are dont_touch. The flops keep D tied but
@@ -774,10 +777,20 @@ is mapped onto the nearest free spare of its type: the register file and
 holding stages onto clk_reg spare flops, the pending and active stages onto
 clk_video ones. The chosen spares' inputs leave their tie nets and their
 dont_touch is cleared. The nets whose connections changed are then routed
-with every other net held as it was, and the result is extracted and timed on
-the revised kit. No instance is added, removed, resized or moved, fill
-included, which the level's frozen check holds (base layers, pins, pin order
-and outline). A setup, hold or electrical repair may use only spare cells.
+with every other net held as it was (eco/route_held.tcl), and the result is
+extracted and timed on the revised kit. No instance is added, removed,
+resized or moved, fill included, which the level's frozen check holds (base
+layers, pins, pin order and outline).
+
+The base was routed without regard to the spares, so a held signal wire can
+cover the pin of a chosen spare and leave the router a short. The stage then
+routes the held signal nets named in the violations again with the changed
+ones, and where that names none it maps the patch away from the island at
+fault; it gives up after five attempts. A held clock or supply net is never
+routed again. Repairs use spares only: a changed net that breaks the antenna
+rule is joined to the nearest free spare diode, and one that breaks a slew or
+capacitance limit is driven through the nearest free spare buf_4, and those
+nets alone are routed again.
 
 The eight new flops are not in a scan chain, so scan does not test them or
 the logic in front of them. That loss of coverage is stated in revision B's

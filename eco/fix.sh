@@ -51,6 +51,24 @@ done
 echo "fix: routed in attempt $attempt"
 cp "$work/release.txt" "$build/reports/fix_released_nets.txt"
 
+# extraction and timing of the routed change
+FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl
+
+# A net of the change that breaks a slew or capacitance limit takes a spare
+# buf_4 and is routed again.
+if grep -q VIOLATED "$build/reports/fix_electrical.rpt"; then
+  FIX_ROUTED=$work/routed.odb FIX_REPORT=$build/reports/fix_electrical.rpt FIX_OUT=$work/buffers.odb \
+    FIX_BUFFER_NETS=$work/buffer_nets.txt \
+    $openroad eco/fix_buffers.tcl
+  cp "$work/buffer_nets.txt" "$build/reports/fix_buffer_nets.txt"
+  cp "$build/reports/fix_electrical.rpt" "$build/reports/fix_electrical_before_buffers.rpt"
+  rm -rf "$work/route_buffers"
+  ROUTE_DB=$work/buffers.odb ROUTE_NETS=$work/buffer_nets.txt ROUTE_OUT=$work/routed_buffers.odb \
+    ROUTE_WORK=$work/route_buffers ROUTE_THREADS=$NUM_CORES \
+    $openroad eco/route_held.tcl
+  mv "$work/routed_buffers.odb" "$work/routed.odb"
+fi
+
 # A changed net that breaks the antenna rule takes a spare diode and is routed
 # again, every other net held as before.
 FIX_ROUTED=$work/routed.odb FIX_OUT=$work/diodes.odb FIX_DIODE_NETS=$work/diode_nets.txt \
@@ -78,21 +96,5 @@ for attempt in 1 2; do
     $openroad eco/fix_avoid.tcl
 done
 
-# extraction, timing and views
+# extraction, timing and views of the result
 FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl
-
-# A net of the change that breaks a slew or capacitance limit takes a spare
-# buf_4 and is routed again; the level is then extracted and timed anew.
-if grep -q VIOLATED "$build/reports/fix_electrical.rpt"; then
-  FIX_ROUTED=$work/routed.odb FIX_REPORT=$build/reports/fix_electrical.rpt FIX_OUT=$work/buffers.odb \
-    FIX_BUFFER_NETS=$work/buffer_nets.txt \
-    $openroad eco/fix_buffers.tcl
-  cp "$work/buffer_nets.txt" "$build/reports/fix_buffer_nets.txt"
-  cp "$build/reports/fix_electrical.rpt" "$build/reports/fix_electrical_before_buffers.rpt"
-  rm -rf "$work/route_buffers"
-  ROUTE_DB=$work/buffers.odb ROUTE_NETS=$work/buffer_nets.txt ROUTE_OUT=$work/routed_buffers.odb \
-    ROUTE_WORK=$work/route_buffers ROUTE_THREADS=$NUM_CORES \
-    $openroad eco/route_held.tcl
-  mv "$work/routed_buffers.odb" "$work/routed.odb"
-  FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl
-fi

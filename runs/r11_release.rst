@@ -85,8 +85,37 @@ routing 1,315 s, repair 1,473 s (with the second round), final 42 s, ECO
 ECO level
 ---------
 
-On the new base the rule-revision ECO resized 3,734 flops, added 35 cells,
-removed none and moved 302 start cells: 11.20% of the frozen database's
-33,657 instances. After the change and extraction, setup was +0.194 ns and
-hold +0.081 ns, with no electrical, DRC or antenna miss. No spare cell
-changed, because every spare type is allowed by the rule revision.
+On the new base the rule-revision ECO resized 3,734 flops, added 35 cells
+(12 in sign-off's count, which leaves antenna diodes out), removed none and
+moved 302 start cells. Sign-off's share is 12.33% of the frozen database's
+32,842 instances (limit 25%). After the change and extraction the stage read
+setup +0.194 ns and hold +0.081 ns, with no electrical, DRC or antenna miss.
+No spare cell changed, because every spare type is allowed by the rule
+revision.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold
+     - power, IR drop
+     - other figures
+   * - cup_top
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels,
+       faults, record (figures recorded)
+     - +0.129 ns, +0.080 ns
+     - 76.68 mW, 0.328%
+     - worst capacitance 282.5 fF, clock slew 95.2 ps, 538,120 um2
+   * - cup_top_eco
+     - SIGNOFF PASS, 30 passed; not applicable: rebuilt, levels, faults,
+       record (figures recorded)
+     - +0.210 ns, +0.081 ns
+     - 78.00 mW, 0.351%
+     - frozen logic, pins, pin order and outline unchanged; cells_changed_pct
+       12.33; 545,149 um2
+   * - cup_top_fix
+     - FIX_VERDICT_ROW

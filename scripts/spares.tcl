@@ -308,9 +308,14 @@ item islands [expr { [llength $incomplete] == 0 && [llength $strays] == 0 }] \
 set share [expr { $cell_area > 0 ? 100.0 * $spare_area / $cell_area : 100.0 }]
 set plain_area [expr { $cell_area - $spare_area }]
 set plain_share [expr { $plain_area > 0 ? 100.0 * $spare_area / $plain_area : 100.0 }]
-item area [expr { $share >= 1.0 && $share <= 3.0 }] \
-  [format "%.0f um2 of spares, %.2f%% of %.0f um2 standard-cell area with them (1 to 3), %.2f%% of %.0f um2 without;\
-    macros, fill and decap excluded" $spare_area $share $cell_area $plain_share $plain_area]
+# The share is judged on a database with its clock tree, since the tree and
+# the repairs add some 14% to the placed cell area; before it, it is a figure.
+set area_text "[format %.0f $spare_area] um2 of spares, [format %.2f $share]% of [format %.0f $cell_area] um2 standard-cell area with them (1 to 3), [format %.2f $plain_share]% of [format %.0f $plain_area] um2 without; macros, fill and decap excluded"
+if { [llength $depths] == 0 } {
+  puts "figure area: $area_text; not judged before the clock tree"
+} else {
+  item area [expr { $share >= 1.0 && $share <= 3.0 }] $area_text
+}
 
 # Distance from each cell to the nearest island that can still build a
 # register stage: the farthest of its nearest free flop, mux2 and NAND2.
