@@ -93,6 +93,59 @@ setup +0.194 ns and hold +0.081 ns, with no electrical, DRC or antenna miss.
 No spare cell changed, because every spare type is allowed by the rule
 revision.
 
+Fix level
+---------
+
+Revision B's patch (eco/revb/patch.sv) synthesised onto the spare types
+gives 44 cells: 8 sg13g2_dfrbpq_2, 8 mux2, 6 NAND2, 8 NOR2, 9 inverters, 3
+AOI21 and 2 OAI21. They were mapped onto 8 islands (spare_x1_y5, x1_y6,
+x1_y9, x2_y5, x2_y6, x3_y5, x3_y6, x3_y7); the register file and holding
+stages sit on the clk_reg flops of spare_x1_y5 and spare_x1_y6, the pending
+and active copies on clk_video flops of spare_x2_y5 and spare_x2_y6. The
+mapping table is build/cup_top_fix/reports/spare_map.txt. The change touches
+92 nets, 44 of them new; the longest is the tap of reg_addr[2], 1,001 um
+half-perimeter.
+
+Routing with every other net held took three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - islands
+     - result
+   * - 1
+     - as mapped first, with spare_x0_y6 beside the register port
+     - 2 violations beside spare_x0_y6 that name no held signal net, so the
+       island is left out
+   * - 2
+     - mapped again without spare_x0_y6
+     - 2 shorts on Metal2 between the new net revb.n09 and the held net
+       _18122_, which covers a spare's pin
+   * - 3
+     - the same mapping, _18122_ routed again with the changed nets
+     - 0 violations, 93 nets routed, 22.5 mm of wire, no other net changed
+
+The extraction then showed two slew misses of 60 to 70 ps on the net that a
+spare NOR2 of spare_x1_y9 drives to spare_x1_y6, about 600 um: that net now
+runs through spare_x1_y9_buf (3 nets routed again). Three nets broke the
+antenna rule (revb.buffer_0, the read data's old D net _00042_ and the reg_ack
+tap net13193); each took the nearest free spare diode, 10 to 94 um away (3
+nets routed again). No clock net and no supply net was routed again, and the
+one held signal net that was, _18122_, is listed in
+build/cup_top_fix/reports/fix_released_nets.txt. The stage's own extraction
+on the revised kit read setup +0.167 ns, hold +0.051 ns at the fast corner,
+no electrical or antenna miss, and all 194,255 instances of the start, fill
+included, unchanged.
+
+Spares used: 48 of 986 (the 44 patch cells, one buf_4 and three diodes).
+
+.. image:: pictures/r11_fix_final.png
+   :width: 360
+
+The picture shows the fix level with fill left out: islands in green, the
+spares that revision B uses in red.
+
 Sign-off
 --------
 

@@ -2,33 +2,33 @@ name,figure,value
 cup_top,bench_latency_clocks,19
 cup_top,bench_line_clocks,960
 cup_top,bench_pairs_per_kclk,1000
-cup_top,cell_area_um2,513931
+cup_top,cell_area_um2,538124
 cup_top,core_area_um2,4.9735e+06
 cup_top,die_area_um2,5.06959e+06
-cup_top,excepted_endpoints,798
+cup_top,excepted_endpoints,802
 cup_top,exceptions,21
-cup_top,hold_slack_ns,0.060635
+cup_top,hold_slack_ns,0.080139
 cup_top,max_delays_ns,17.3952
 cup_top,period_ns,9.8765
-cup_top,power_mw,72.5679
-cup_top,setup_slack_ns,0.131455
-cup_top,synth_cells,24677
-cup_top,timed_endpoints,20050
-cup_top,wire_length_um,2.51471e+06
+cup_top,power_mw,76.678
+cup_top,setup_slack_ns,0.128852
+cup_top,synth_cells,24694
+cup_top,timed_endpoints,20054
+cup_top,wire_length_um,2.51888e+06
 cup_top_eco,bench_latency_clocks,19
 cup_top_eco,bench_line_clocks,960
 cup_top_eco,bench_pairs_per_kclk,1000
-cup_top_eco,cell_area_um2,521275
-cup_top_eco,cells_changed_pct,12.7886
+cup_top_eco,cell_area_um2,545149
+cup_top_eco,cells_changed_pct,12.3257
 cup_top_eco,core_area_um2,4.9735e+06
 cup_top_eco,die_area_um2,5.06959e+06
-cup_top_eco,excepted_endpoints,798
+cup_top_eco,excepted_endpoints,802
 cup_top_eco,exceptions,21
-cup_top_eco,hold_slack_ns,0.071487
+cup_top_eco,hold_slack_ns,0.080987
 cup_top_eco,max_delays_ns,17.3952
 cup_top_eco,period_ns,9.8765
-cup_top_eco,power_mw,73.8505
-cup_top_eco,setup_slack_ns,0.113206
-cup_top_eco,synth_cells,24677
-cup_top_eco,timed_endpoints,20050
-cup_top_eco,wire_length_um,2.52715e+06
+cup_top_eco,power_mw,78.0011
+cup_top_eco,setup_slack_ns,0.209598
+cup_top_eco,synth_cells,24694
+cup_top_eco,timed_endpoints,20054
+cup_top_eco,wire_length_um,2.53051e+06

@@ -60,10 +60,12 @@ scheme = "qualified"
 from = ["regs.config_hold*"]
 reason = "configuration holding register, still while its request is in flight; the video side loads it through a clock gate enabled by the synchronised request"
 
-# DETECT_MODE's holding register, on two spare flops of a clk_reg island
+# DETECT_MODE's holding register, on two spare flops of clk_reg islands as
+# eco/fix_map.tcl maps it (build/cup_top_fix/reports/spare_map.txt):
+# regs.hold_mode[0] on spare_x1_y5_ff0, regs.hold_mode[1] on spare_x1_y6_ff0
 [[crossing]]
 scheme = "qualified"
-from = ["SPARE_HOLD_0", "SPARE_HOLD_1"]
+from = ["spare_x1_y5_ff0", "spare_x1_y6_ff0"]
 reason = "DETECT_MODE's holding register (regs.hold_mode), loaded with the configuration and still while its request is in flight; the video side's pending copy loads it through a mux enabled by the synchronised request (config_take)"
 
 [[crossing]]
