@@ -139,10 +139,10 @@ own parasitics estimates.
      - b118b75 for the frozen and ECO stages, 4ef48b6 for the fix level
      - release 1.1: three levels with spare islands; see its record for how
        the build was run
-     - R11_WNS
+     - +0.129, +0.210 and +0.188
      - 0
-     - R11_HOLD
+     - +0.080, +0.081 and +0.051
      - 0
      - 0
-     - R11_AREA
+     - 538,124, 545,149 and 545,149
      - r11_release.rst

@@ -171,4 +171,25 @@ Sign-off
      - frozen logic, pins, pin order and outline unchanged; cells_changed_pct
        12.33; 545,149 um2
    * - cup_top_fix
-     - FIX_VERDICT_ROW
+     - SIGNOFF PASS, 30 passed; not applicable: rebuilt, levels, faults,
+       record (figures recorded)
+     - +0.188 ns, +0.051 ns
+     - 78.04 mW, 0.351%
+     - frozen base layers, pins, pin order and outline unchanged (0 cells
+       added, removed, resized or moved); nets_rerouted 95; equiv against
+       revision B's synthesis and rtl against its RTL pass
+
+The first run of cup_top_fix's sign-off stopped on a race: ``make
+fix-checks`` rewrote build/revb while it read the RTL. The second listed the
+holding register's crossing under names that the mapping had not yet fixed
+and failed crossings; the configuration now names spare_x1_y5_ff0 and
+spare_x1_y6_ff0, and the third run passed. The first sign-off of cup_top
+passed too, but its record was lost when the copy was set to a new commit
+while it ran, so cup_top was signed off once more with ``--record``.
+
+Checks of the project on r11: make checks and make eco-checks pass but for
+the spare reach, which is pending; make fix-checks passes (spare report with
+52 of 58 islands still complete, no banned cell, scan shift through the nine
+chains, four-state reset on revision B's RTL and netlist, clk_fab insertion
+1.531 ns, hold buffers 1.85%, floorplan and pin-order table, and the held-net
+router's bad case). make handoff was not run on r11.

@@ -32,3 +32,19 @@ cup_top_eco,setup_slack_ns,0.209598
 cup_top_eco,synth_cells,24694
 cup_top_eco,timed_endpoints,20054
 cup_top_eco,wire_length_um,2.53051e+06
+cup_top_fix,bench_latency_clocks,19
+cup_top_fix,bench_line_clocks,960
+cup_top_fix,bench_pairs_per_kclk,1000
+cup_top_fix,cell_area_um2,545149
+cup_top_fix,core_area_um2,4.9735e+06
+cup_top_fix,die_area_um2,5.06959e+06
+cup_top_fix,excepted_endpoints,810
+cup_top_fix,exceptions,23
+cup_top_fix,hold_slack_ns,0.051269
+cup_top_fix,max_delays_ns,17.3952
+cup_top_fix,period_ns,9.8765
+cup_top_fix,power_mw,78.0366
+cup_top_fix,setup_slack_ns,0.188084
+cup_top_fix,synth_cells,24813
+cup_top_fix,timed_endpoints,20076
+cup_top_fix,wire_length_um,2.54933e+06
