@@ -9,11 +9,15 @@ build/ a link to an empty folder under /var/cache. It was not one ``make
 signoff``. The frozen level was built by ``make eco-checks`` from the
 working tree of that morning, and its repair stage was then changed and the
 build resumed from that stage (see below); the stages before it were found
-unchanged. The copy was then set to commit b118b75, whose inputs of every
+unchanged. The copy was then brought to later commits, whose inputs of every
 frozen and ECO stage are the same, and ``make fix``, ``make eco-checks``,
-``make fix-checks`` and ``signoff run`` of each level with ``--record``
-followed in the same build folder. A single clean ``make signoff`` of the
-release commit was not run in this session.
+``make -o checks -o eco-checks fix-checks`` and ``signoff run`` of each
+level with ``--record`` followed in the same build folder. The fix stage ran
+three times as its script changed (five routing attempts, a spare buf_4 for
+slew, buffers ahead of diodes); the figures below come from its last run.
+At the end every file of the copy outside doc/, runs/ and the README equalled
+the release commit's. A single clean ``make signoff`` of the release commit
+was not run in this session.
 
 Spare islands
 -------------
