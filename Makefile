@@ -109,12 +109,19 @@ checks: final
 # later runs are compared with; commit the file after such a run
 SIGNOFF_FLAGS =
 
-signoff: checks eco-checks fix-checks
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
-	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)
+# Each level's sign-off starts once that level and its checks are built, so
+# cup_top's runs while the ECO and fix stages build. Three jobs at most: one
+# eight-thread stage and two sign-off runs fit the fifteen cores. Recording
+# runs go one after another, since each rewrites runs/signoff.csv.
+SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
 
-.PHONY: signoff-eco
+.PHONY: signoff-top signoff-eco
+signoff:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -Otarget signoff-top signoff-eco signoff-fix
+
+signoff-top: checks
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+
 signoff-eco: eco-checks
 	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
@@ -177,7 +184,7 @@ revb-synth: revb
 fix: eco revb-synth
 	@$(FIX_ENV) $(STAGE) 12_fix $(FIX_BUILD)/final/$(DESIGN_NAME).gds \
 	  $(ECO_BUILD)/final/$(DESIGN_NAME).odb $(FIX_BUILD)/1_synth.v $(ECO_KIT)/manifest.txt \
-	  eco/fix.sh eco/fix_map.tcl eco/fix_avoid.tcl eco/fix_diodes.tcl eco/fix_buffers.tcl eco/route_held.tcl \
+	  eco/fix.sh eco/fix_map.tcl eco/fix_avoid.tcl eco/fix_antennas.tcl eco/fix_gate.tcl eco/fix_buffers.tcl eco/route_held.tcl \
 	  eco/fix_finish.tcl eco/fix_picture.py eco/kit.tcl eco/revb/patch.sv eco/revb/patch_synth.tcl \
 	  eco/revb/cup_top_fix.sdc $(SDC_FILE) flow/extract.tcl flow/extract_apart.tcl flow/stream.py $(FLOW_COMMON) \
 	  -- eco/fix.sh
@@ -192,6 +199,16 @@ fix-checks: fix eco-checks
 	scripts/xcheck/run.sh --layout $(FIX_BUILD)/final/$(DESIGN_NAME).v
 	$(FIX_ENV) CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) eco/targets.tcl
 	CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	tests/cases/fix_gate_bad.sh
+	CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb CROSSING_FILE=$(FIX_BUILD)/fix_crossing.toml $(OPENROAD) eco/fix_crossing.tcl
+	CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=signoff/$(DESIGN_NAME)_fix.toml $(OPENROAD) eco/fix_crossing.tcl
+	sed 's|"\$$hold_mode_0", "\$$hold_mode_1"|"spare_x1_y5_ff0", "spare_x1_y6_ff0"|' signoff/$(DESIGN_NAME)_fix.toml > $(FIX_BUILD)/crossing_written_bad.toml
+	! CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=$(FIX_BUILD)/crossing_written_bad.toml $(OPENROAD) eco/fix_crossing.tcl > $(FIX_BUILD)/crossing_written_bad.log
+	grep '^FAIL fix_crossing: .* names spare cells in a crossing' $(FIX_BUILD)/crossing_written_bad.log
+	sed 's|^\(hold_mode_0 = \)".*"|\1"spare_x0_y0_ff0"|' $(FIX_BUILD)/fix_crossing.toml > $(FIX_BUILD)/fix_crossing_bad.toml
+	sed 's|build/cup_top_fix/fix_crossing.toml|$(FIX_BUILD)/fix_crossing_bad.toml|' signoff/$(DESIGN_NAME)_fix.toml > $(FIX_BUILD)/crossing_wrong_bad.toml
+	! CHECK_DESIGN=$(FIX_BUILD)/final/$(DESIGN_NAME).odb CHECK_CONFIG=$(FIX_BUILD)/crossing_wrong_bad.toml $(OPENROAD) eco/fix_crossing.tcl > $(FIX_BUILD)/crossing_wrong_bad.log
+	grep '^FAIL fix_crossing: .* gives hold_mode_0 = spare_x0_y0_ff0, but ' $(FIX_BUILD)/crossing_wrong_bad.log
 
 signoff-fix: fix-checks
 	signoff run signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)

@@ -773,10 +773,16 @@ read_identity, and bits 3:2 the old D or read_control and DETECT_MODE. The
 blend's flag becomes ``mode == 2 | (mode != 1 & flag)``.
 
 The patch is synthesised onto the spare types alone, and each of its cells
-is mapped onto the nearest free spare of its type: the register file and
-holding stages onto clk_reg spare flops, the pending and active stages onto
-clk_video ones. The chosen spares' inputs leave their tie nets and their
-dont_touch is cleared. The nets whose connections changed are then routed
+is mapped onto a free spare of its type: the register file and holding
+stages onto clk_reg spare flops, the pending and active stages onto
+clk_video ones. Each cell first takes the free spare nearest to the pins
+that it joins, and cells then move to free spares, swap spares, or move as a
+whole island's group to another island while that shortens the patch's
+estimated wire. A net is estimated as the rectilinear spanning tree over its
+patch pins, with the pins that the net keeps in the base counting as one
+point already joined, so that a patch pin costs its distance to the nearest
+of them. The mapping table lists each patch net with its estimate. The
+chosen spares' inputs leave their tie nets and their dont_touch is cleared. The nets whose connections changed are then routed
 with every other net held as it was (eco/route_held.tcl), and the result is
 extracted and timed on the revised kit. No instance is added, removed,
 resized or moved, fill included, which the level's frozen check holds (base
@@ -787,10 +793,29 @@ cover the pin of a chosen spare and leave the router a short. The stage then
 routes the held signal nets named in the violations again with the changed
 ones, and where that names none it maps the patch away from the island at
 fault; it gives up after five attempts. A held clock or supply net is never
-routed again. Repairs use spares only: a changed net that breaks the antenna
-rule is joined to the nearest free spare diode, and one that breaks a slew or
-capacitance limit is driven through the nearest free spare buf_4, and those
-nets alone are routed again.
+routed again. Repairs use spares only, and only the nets that they touch are
+routed again. A changed net that breaks a slew or capacitance limit is driven
+through the nearest free spare buf_4.
+
+A changed net that breaks the antenna rule is read gate by gate, with the
+layer and cumulative ratio at fault, and takes the first of these remedies
+that applies:
+
+1. a free spare diode within 30 um of each gate at fault joins the net;
+2. the net is routed again with its bottom layer one above the highest layer
+   at fault, so that below that layer the gate sees only its via stack (a
+   layer range of its own for that net, every other net held);
+3. for a net already raised, a free spare buf_4 within 30 um of the gate
+   takes the gates within that distance onto a net of its own.
+
+Each round of remedies is followed by a route and a new antenna check, for
+three rounds at most. The reach of 30 um keeps a diode's own wire short; a
+diode further away adds its wire to the same layer at fault.
+
+The stage ends with its own gate on the extracted result: worst setup and
+hold slack at or above zero, and no slew or capacitance violation, antenna
+violation, router violation or base-layer change. A violation, or a figure
+that the summary lacks, stops make at the stage.
 
 The eight new flops are not in a scan chain, so scan does not test them or
 the logic in front of them. That loss of coverage is stated in revision B's

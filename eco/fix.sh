@@ -49,6 +49,7 @@ while true; do
   echo "fix: attempt $attempt failed, next $([ $remap -eq 1 ] && echo "maps the patch again" || echo "releases held nets")"
 done
 echo "fix: routed in attempt $attempt"
+cp "$work/route/violations.txt" "$work/route_violations.txt"
 cp "$work/release.txt" "$build/reports/fix_released_nets.txt"
 
 # extraction and timing of the routed change
@@ -67,34 +68,45 @@ if grep -q VIOLATED "$build/reports/fix_electrical.rpt"; then
     ROUTE_WORK=$work/route_buffers ROUTE_THREADS=$NUM_CORES \
     $openroad eco/route_held.tcl
   mv "$work/routed_buffers.odb" "$work/routed.odb"
+  cp "$work/route_buffers/violations.txt" "$work/route_violations.txt"
 fi
 
-# A changed net that breaks the antenna rule takes a spare diode and is routed
-# again, every other net held as before.
-FIX_ROUTED=$work/routed.odb FIX_OUT=$work/diodes.odb FIX_DIODE_NETS=$work/diode_nets.txt \
-  FIX_DIODE_REPORT=$work/antenna_before_diodes.rpt \
-  $openroad eco/fix_diodes.tcl
-cp "$work/diode_nets.txt" "$build/reports/fix_diode_nets.txt"
-: > "$work/diode_release.txt"
-for attempt in 1 2; do
-  [ -s "$work/diode_nets.txt" ] || break
-  cat "$work/diode_nets.txt" "$work/diode_release.txt" > "$work/diode_route_nets.txt"
-  rm -rf "$work/route_diodes"
-  if ROUTE_DB=$work/diodes.odb ROUTE_NETS=$work/diode_route_nets.txt ROUTE_OUT=$work/routed_diodes.odb \
-       ROUTE_WORK=$work/route_diodes ROUTE_THREADS=$NUM_CORES \
-       $openroad eco/route_held.tcl; then
-    mv "$work/routed_diodes.odb" "$work/routed.odb"
-    cat "$work/diode_release.txt" >> "$build/reports/fix_released_nets.txt"
-    break
-  fi
-  if [ $attempt -eq 2 ]; then
-    echo "fix: the diode nets did not route cleanly, so the result keeps its antenna violations" >&2
-    break
-  fi
-  FIX_MAPPED=$work/diodes.odb FIX_DRC=$work/route_diodes/route_drc.rpt FIX_NETS=$work/diode_nets.txt \
-    FIX_AVOID=$work/diode_avoid.txt FIX_RELEASE=$work/diode_release.txt \
-    $openroad eco/fix_avoid.tcl
+# Antenna repair by rule (eco/fix_antennas.tcl), then a route of the nets it
+# names, every other net held as before. A net that the round's route leaves
+# over the ratio takes the next remedy in the following round.
+rm -f "$work/raised.txt" "$build/reports/fix_antennas.txt"
+: > "$build/reports/fix_antenna_nets.txt"
+touch "$build/reports/fix_antennas.txt"
+for round in 1 2 3; do
+  FIX_ROUTED=$work/routed.odb FIX_OUT=$work/antennas.odb FIX_ANTENNA_NETS=$work/antenna_nets.txt \
+    FIX_RAISED=$work/raised.txt FIX_ANTENNA_LOG=$build/reports/fix_antennas.txt FIX_ROUND=$round \
+    $openroad eco/fix_antennas.tcl
+  [ -s "$work/antenna_nets.txt" ] || break
+  cat "$work/antenna_nets.txt" >> "$build/reports/fix_antenna_nets.txt"
+  : > "$work/antenna_release.txt"
+  for attempt in 1 2; do
+    cat "$work/antenna_nets.txt" "$work/antenna_release.txt" > "$work/antenna_route_nets.txt"
+    rm -rf "$work/route_antennas"
+    if ROUTE_DB=$work/antennas.odb ROUTE_NETS=$work/antenna_route_nets.txt ROUTE_OUT=$work/routed_antennas.odb \
+         ROUTE_WORK=$work/route_antennas ROUTE_THREADS=$NUM_CORES ROUTE_RAISE=$work/raised.txt \
+         $openroad eco/route_held.tcl; then
+      mv "$work/routed_antennas.odb" "$work/routed.odb"
+      cp "$work/route_antennas/violations.txt" "$work/route_violations.txt"
+      cat "$work/antenna_release.txt" >> "$build/reports/fix_released_nets.txt"
+      break
+    fi
+    if [ $attempt -eq 2 ]; then
+      echo "fix: the antenna nets of round $round did not route cleanly" >&2
+      exit 1
+    fi
+    FIX_MAPPED=$work/antennas.odb FIX_DRC=$work/route_antennas/route_drc.rpt FIX_NETS=$work/antenna_nets.txt \
+      FIX_AVOID=$work/antenna_avoid.txt FIX_RELEASE=$work/antenna_release.txt \
+      $openroad eco/fix_avoid.tcl
+  done
 done
+cp "$work/raised.txt" "$build/reports/fix_raised_nets.txt" 2>/dev/null || : > "$build/reports/fix_raised_nets.txt"
 
-# extraction, timing and views of the result
-FIX_ROUTED=$work/routed.odb $openroad eco/fix_finish.tcl
+# extraction, timing and views of the result, then the stage's own gate: a
+# violation that the stage leaves stops make here
+FIX_ROUTED=$work/routed.odb FIX_VIOLATIONS=$work/route_violations.txt $openroad eco/fix_finish.tcl
+tclsh eco/fix_gate.tcl "$build/reports/fix.txt"

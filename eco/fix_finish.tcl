@@ -37,11 +37,20 @@ set summary [open $reports/fix.txt w]
 puts $summary "start $start\nkit $eco_kit"
 extract_apart $final/$design.odb $final/$design
 lassign [timing_summary $summary "revision B on spares, extracted"] setup hold
+puts $summary "worst setup slack $setup ns"
+puts $summary "worst hold slack $hold ns"
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 puts $summary "electrical violations $electrical"
 report_check_types -max_slew -max_capacitance -violators > $reports/fix_electrical.rpt
 set antennas [check_antennas -report_file $reports/fix_antenna.rpt]
 puts $summary "antenna violations $antennas"
+if { [info exists ::env(FIX_VIOLATIONS)] } {
+  set file [open $::env(FIX_VIOLATIONS)]
+  puts $summary "route violations [string trim [read $file]]"
+  close $file
+} else {
+  puts $summary "route violations not read"
+}
 
 # the base layers against the start: no instance added, removed, resized or
 # moved, fill included

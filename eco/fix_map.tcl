@@ -481,8 +481,10 @@ while { [llength $unmapped] } {
 }
 
 # The first choices take the nearest islands from later cells, so cells then
-# swap spares, or move to a free one, while that shortens the patch's nets:
-# each net's half-perimeter over the pins it has and the spares it joins.
+# move or swap while that shortens the patch's wiring. A net is costed as the
+# rectilinear spanning tree over its patch pins, joined to its pins already in
+# the design, which count as one. The half-perimeter of a hook net would not
+# see a patch pin anywhere inside that net's box.
 set fixed [dict create]
 set members [dict create]
 dict for {cell properties} $cells {
@@ -503,18 +505,64 @@ dict for {cell properties} $cells {
   }
 }
 
+# gap from each spare to the nearest pin a hook net keeps, cached
+set reach [dict create]
+proc hook_gap { name spare } {
+  if { ![dict exists $::reach $name $spare] } {
+    set place [dict get $::spares $spare place]
+    set best ""
+    foreach point [dict get $::fixed $name] {
+      set gap [distance $place $point]
+      if { $best == "" || $gap < $best } {
+        set best $gap
+      }
+    }
+    dict set ::reach $name $spare $best
+  }
+  return [dict get $::reach $name $spare]
+}
+
 proc net_length { name } {
-  set points {}
-  if { [dict exists $::fixed $name] } {
-    set points [dict get $::fixed $name]
-  }
+  set spares {}
   foreach cell [dict get $::members $name] {
-    lappend points [dict get $::spares [dict get $::mapping $cell] place]
+    set spare [dict get $::mapping $cell]
+    if { $spare ni $spares } {
+      lappend spares $spare
+    }
   }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set hooked [expr { [dict exists $::fixed $name] && [llength [dict get $::fixed $name]] > 0 }]
+  set open [dict create]
+  foreach spare $spares {
+    dict set open $spare [expr { $hooked ? [hook_gap $name $spare] : "" }]
+  }
+  if { !$hooked } {
+    set first [lindex $spares 0]
+    dict unset open $first
+    set joined [list $first]
+    dict for {spare gap} $open {
+      dict set open $spare [distance [dict get $::spares $spare place] [dict get $::spares $first place]]
+    }
+  }
+  set length 0
+  while { [dict size $open] } {
+    set next ""
+    dict for {spare gap} $open {
+      if { $next == "" || $gap < $next_gap } {
+        set next $spare
+        set next_gap $gap
+      }
+    }
+    incr length $next_gap
+    dict unset open $next
+    set place [dict get $::spares $next place]
+    dict for {spare gap} $open {
+      set step [distance $place [dict get $::spares $spare place]]
+      if { $step < $gap } {
+        dict set open $spare $step
+      }
+    }
+  }
+  return $length
 }
 
 proc length_around { cells } {
@@ -533,45 +581,102 @@ proc length_around { cells } {
   return $length
 }
 
+proc total_length { } {
+  set length 0
+  foreach name [dict keys $::members] {
+    incr length [net_length $name]
+  }
+  return $length
+}
+
+proc same_kind { spare other } {
+  return [expr { [dict get $::spares $other master] == [dict get $::spares $spare master] \
+                   && [dict get $::spares $other clock] == [dict get $::spares $spare clock] }]
+}
+
+# Trial reassignment: a dict of cell to new spare. Taken when the wiring
+# around the moved cells shortens, undone otherwise.
+proc try_moves { moves } {
+  set moved [dict keys $moves]
+  set old [dict create]
+  foreach cell $moved {
+    dict set old $cell [dict get $::mapping $cell]
+  }
+  set length [length_around $moved]
+  dict for {cell spare} $moves {
+    dict set ::mapping $cell $spare
+  }
+  if { [length_around $moved] < $length } {
+    dict for {cell spare} $old {
+      dict unset ::owner $spare
+      dict set ::spares $spare free 1
+    }
+    dict for {cell spare} $moves {
+      dict set ::owner $spare $cell
+      dict set ::spares $spare free 0
+    }
+    return 1
+  }
+  dict for {cell spare} $old {
+    dict set ::mapping $cell $spare
+  }
+  return 0
+}
+
 set owner [dict create]
 dict for {cell spare} $mapping {
   dict set owner $spare $cell
 }
+set first_length [total_length]
 for { set pass 0 } { $pass < 50 } { incr pass } {
   set improved 0
+
+  # one cell to a free spare, or two cells swapped
   foreach cell [lsort [dict keys $mapping]] {
-    set spare [dict get $mapping $cell]
-    dict for {other properties} $spares {
-      if { $other == $spare || [dict get $properties master] != [dict get $spares $spare master] \
-             || [dict get $properties clock] != [dict get $spares $spare clock] } {
+    foreach other [dict keys $spares] {
+      set spare [dict get $mapping $cell]
+      if { $other == $spare || ![same_kind $spare $other] } {
         continue
       }
-      set partner [expr { [dict exists $owner $other] ? [dict get $owner $other] : "" }]
-      if { $partner == "" && ![dict get $spares $other free] } {
-        continue
-      }
-      set moved [concat $cell $partner]
-      set length [length_around $moved]
-      dict set mapping $cell $other
-      if { $partner != "" } {
-        dict set mapping $partner $spare
-      }
-      if { [length_around $moved] < $length } {
-        dict set owner $other $cell
-        if { $partner != "" } {
-          dict set owner $spare $partner
-        } else {
-          dict unset owner $spare
-          dict set spares $spare free 1
-          dict set spares $other free 0
-        }
-        set spare $other
-        set improved 1
+      if { [dict exists $owner $other] } {
+        set moves [dict create $cell $other [dict get $owner $other] $spare]
+      } elseif { [dict get $spares $other free] } {
+        set moves [dict create $cell $other]
       } else {
-        dict set mapping $cell $spare
-        if { $partner != "" } {
-          dict set mapping $partner $other
+        continue
+      }
+      incr improved [try_moves $moves]
+    }
+  }
+
+  # every patch cell of one island to the same spares of another, which
+  # lets a group of connected cells move together
+  foreach from [lsort [dict keys $islands]] {
+    foreach to [lsort [dict keys $islands]] {
+      if { $from == $to } {
+        continue
+      }
+      set moves [dict create]
+      set fits 1
+      foreach spare [dict get $islands $from] {
+        if { ![dict exists $owner $spare] } {
+          continue
         }
+        set other $to[string range $spare [string length $from] end]
+        if { ![dict exists $spares $other] || ![same_kind $spare $other] } {
+          set fits 0
+          break
+        }
+        dict set moves [dict get $owner $spare] $other
+        if { [dict exists $owner $other] } {
+          dict set moves [dict get $owner $other] $spare
+        } elseif { ![dict get $spares $other free] } {
+          set fits 0
+          break
+        }
+      }
+      if { $fits && [dict size $moves] } {
+        incr improved [try_moves $moves]
       }
     }
   }
@@ -579,6 +684,9 @@ for { set pass 0 } { $pass < 50 } { incr pass } {
     break
   }
 }
+set final_length [total_length]
+puts "fix_map: patch wiring estimate [um $first_length] um after the first choices,\
+  [um $final_length] um after [expr { $pass + 1 }] passes"
 
 # connections
 set resets [dict create]
@@ -697,6 +805,10 @@ dict for {cell spare} $mapping {
 puts $table "\nhooks"
 foreach name [lsort [dict keys $hooks]] {
   puts $table [format "  %-16s %s" $name [[dict get $hooks $name] getName]]
+}
+puts $table "\npatch nets, estimated wire um (spanning tree to the nearest pins)"
+foreach name [lsort [dict keys $members]] {
+  puts $table [format "  %-24s %8s" $name [um [net_length $name]]]
 }
 foreach net $changed {
   if { [is_tie $net] } {

@@ -397,7 +397,32 @@ if { $step == "scratch" } {
   }
   puts "route_held: $held nets held as special nets"
 
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # Nets raised for the antenna rule are marked as clock nets here, the only
+  # kind that the global router gives a layer range of its own. Only wires
+  # go back into the database, so the mark stays in this session.
+  set bottom ""
+  if { [info exists ::env(ROUTE_RAISE)] && [file exists $::env(ROUTE_RAISE)] } {
+    set file [open $::env(ROUTE_RAISE)]
+    foreach line [split [read $file] \n] {
+      if { [llength $line] != 2 || ![dict exists $listed [lindex $line 0]] } {
+        continue
+      }
+      lassign $line name layer
+      [$block findNet $name] setSigType CLOCK
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if { $bottom == "" || $level > [[$tech findLayer $bottom] getRoutingLevel] } {
+        set bottom $layer
+      }
+      puts "route_held: $name routed from $layer up"
+    }
+    close $file
+  }
+  if { $bottom != "" } {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $bottom-$::env(MAX_ROUTING_LAYER)
+  } else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -453,7 +478,7 @@ foreach name [dict keys $listed] {
   }
 }
 write_def $work/held.def
-file delete -force $work/route_drc.rpt $work/antenna.rpt $work/routed.txt
+file delete -force $work/route_drc.rpt $work/antenna.rpt $work/routed.txt $work/violations.txt
 
 set start [clock seconds]
 set ::env(ROUTE_STEP) scratch
@@ -539,6 +564,9 @@ if { [file exists $work/route_drc.rpt] } {
 if { ![file exists $work/antenna.rpt] } {
   fail "the routing session wrote no antenna report"
 }
+set file [open $work/violations.txt w]
+puts $file $violations
+close $file
 set antennas 0
 set file [open $work/antenna.rpt]
 foreach line [split [read $file] \n] {

@@ -1,7 +1,9 @@
 # Revision B on the spares of cup_top_eco's routed database, by a metal-only
 # change (eco/fix.sh). The design file names revision B's patched copy under
-# build/revb, which make revb writes.
-include = "signoff/cup_top.limits.toml"
+# build/revb, which make revb writes. The second file is written by make
+# (eco/fix_crossing.tcl, in make fix-checks) from this build's database: it
+# names the spare flops that the mapping chose for regs.hold_mode.
+include = ["signoff/cup_top.limits.toml", "build/cup_top_fix/fix_crossing.toml"]
 design = "eco/revb/design.json"
 patience = 4
 
@@ -60,12 +62,10 @@ scheme = "qualified"
 from = ["regs.config_hold*"]
 reason = "configuration holding register, still while its request is in flight; the video side loads it through a clock gate enabled by the synchronised request"
 
-# DETECT_MODE's holding register, on two spare flops of clk_reg islands as
-# eco/fix_map.tcl maps it (build/cup_top_fix/reports/spare_map.txt):
-# regs.hold_mode[0] on spare_x1_y5_ff0, regs.hold_mode[1] on spare_x1_y6_ff0
+# DETECT_MODE's holding register, on two spare flops of clk_reg islands
 [[crossing]]
 scheme = "qualified"
-from = ["spare_x1_y5_ff0", "spare_x1_y6_ff0"]
+from = ["$hold_mode_0", "$hold_mode_1"]
 reason = "DETECT_MODE's holding register (regs.hold_mode), loaded with the configuration and still while its request is in flight; the video side's pending copy loads it through a mux enabled by the synchronised request (config_take)"
 
 [[crossing]]
