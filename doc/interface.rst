@@ -330,6 +330,14 @@ field start, or while no field is in progress). A field therefore always runs
 on one consistent set of settings, and the last values written reach the video
 side within a few clocks of both domains.
 
+With no transfer in flight, the copy and the toggle happen on the clk_reg edge
+after the one that samples the write, and the pending settings change on the
+third clk_video edge after the toggle (two synchroniser stages and the copy).
+When the block is idle and the first beats of all three inputs are accepted on
+one clk_video edge, the field starts two edges later (input register and
+stream head) and runs on the settings that were pending before that edge. A
+change that lands on the start edge itself waits for the next field.
+
 Status crossing
 ---------------
 

@@ -86,6 +86,31 @@ package cup_model_pkg;
     return (value >= top) ? value - (1 << bits) : value;
   endfunction
 
+  // configuration crossing, in edges of each clock
+  localparam int COPY_EDGES = 1;
+  localparam int PENDING_EDGES = 3;
+  localparam int START_EDGES = 2;
+
+  // clk_video edge on which the pending settings change, for a write sampled
+  // on write_edge while no transfer is in flight
+  function automatic real pending_change(real write_edge, real reg_period, real video_edge,
+                                         real video_period);
+    real toggle;
+    real first;
+    toggle = write_edge + COPY_EDGES * reg_period;
+    first = video_edge + ($floor((toggle - video_edge) / video_period) + 1.0) * video_period;
+    return first + (PENDING_EDGES - 1) * video_period;
+  endfunction
+
+  // whether a field whose first beats were accepted on accept_edge, with the
+  // block idle, runs on that write
+  function automatic bit field_takes_write(real write_edge, real reg_period, real accept_edge,
+                                           real video_period);
+    real start;
+    start = accept_edge + START_EDGES * video_period;
+    return pending_change(write_edge, reg_period, accept_edge, video_period) < start - video_period / 2.0;
+  endfunction
+
   // xorshift, so that runs repeat whatever the simulator seeds
   class cup_random;
     int unsigned state;

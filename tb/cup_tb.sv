@@ -44,6 +44,8 @@ module cup_tb;
     bit cut;
     bit done;
     bit late_write;
+    bit crossing;
+    real accept_time;
     int cur_time[];
     int prv_time[];
     int vec_time[];
@@ -82,6 +84,8 @@ module cup_tb;
       cut = 0;
       done = 0;
       late_write = 0;
+      crossing = 0;
+      accept_time = -1.0;
       cur_accepted = 0;
       prv_accepted = 0;
       vec_accepted = 0;
@@ -476,7 +480,8 @@ module cup_tb;
     if (pending_alignment) fail($sformatf("scenario: field %0d starts before the bench knew which", f.id));
     // enable is left out: a beat can wait in an input buffer until the block starts the field
     now.enable = f.settings.enable;
-    if (!same_settings(now, f.settings))
+    t.accept_time = $realtime;
+    if (!t.crossing && !same_settings(now, f.settings))
       fail($sformatf("scenario: field %0d planned with %s, registers hold %s", f.id,
                      settings_text(f.settings), settings_text(now)));
     if (!t.late_write && $realtime - last_write_time < SETTLE_NS)
@@ -1532,6 +1537,123 @@ module cup_tb;
     reg_write(ADDR_CONTROL, encode_control(s) | 32'h100);
     reg_read(ADDR_CONTROL, value);
     check_status("registers after clear");
+
+    run_crossing();
+  endtask
+
+  // one field planned from the crossing rule, started on accept_edge
+  function automatic field_track crossing_field(settings_t old_settings, settings_t new_settings, real write_edge,
+                                                real accept_edge);
+    field_track t;
+    bit takes;
+    takes = field_takes_write(write_edge, rise_period[1], accept_edge, rise_period[0]);
+    t = make_field(next_parity(), takes ? new_settings : old_settings, 90);
+    t.late_write = 1;
+    t.crossing = 1;
+    return t;
+  endfunction
+
+  task automatic start_on(field_track t, real accept_edge);
+    while ($realtime < accept_edge - rise_period[0] - 0.5) @(posedge clk_video);
+    t.gate = 1;
+  endtask
+
+  // CONTROL writes whose transfer lands on each clock around a field start
+  task automatic run_crossing();
+    settings_t s;
+    settings_t next;
+    settings_t reset_values;
+    field_track t;
+    real write_edge;
+    real pending_edge;
+    real accept_edge;
+    real release_time;
+    int ticket;
+    int taken;
+    s = make_settings(FORMAT_422, 16, 4, 200, 2, 120);
+    apply_settings(s);
+    settle();
+    t = make_field(next_parity(), s, 90);
+    queue_field(t, 1);
+    wait_done(t);
+
+    // The write is posted just after a clk_reg edge, so that it is sampled on
+    // the next one, and the field's first beats are released on the clock that
+    // puts the pending change offset clocks before the field start.
+    taken = 0;
+    for (int offset = -3; offset < 5; offset++) begin
+      next = s;
+      next.format = 1 - s.format;
+      @(posedge clk_reg);
+      write_edge = $realtime + rise_period[1];
+      pending_edge = pending_change(write_edge, rise_period[1], last_rise[0], rise_period[0]);
+      accept_edge = pending_edge + (offset - START_EDGES) * rise_period[0];
+      t = crossing_field(s, next, write_edge, accept_edge);
+      queue_field(t, 0);
+      ticket = post_request(1, ADDR_CONTROL, encode_control(next));
+      start_on(t, accept_edge);
+      wait_request(ticket);
+      wait_done(t);
+      if (last_write_time < write_edge - 0.01 || last_write_time > write_edge + 0.01)
+        fail($sformatf("scenario: the CONTROL write was sampled at %0.3f ns, not %0.3f ns", last_write_time,
+                       write_edge));
+      if (t.accept_time < accept_edge - 0.01 || t.accept_time > accept_edge + 0.01)
+        fail($sformatf("scenario: field %0d was accepted at %0.3f ns, not %0.3f ns", t.field.id, t.accept_time,
+                       accept_edge));
+      if (same_settings(t.field.settings, next)) taken++;
+      $display("crossing: pending change %0d clocks before the start of field %0d, which runs on format %0d",
+               offset, t.field.id, t.field.settings.format);
+
+      // the next field starts after the transfer has settled
+      t = make_field(next_parity(), next, 90);
+      queue_field(t, 1);
+      wait_done(t);
+      s = next;
+    end
+    if (taken != 4) fail($sformatf("scenario: %0d of 8 swept fields ran on the new CONTROL, not 4", taken));
+
+    // A field that starts inside a register reset runs on the settings sent
+    // before it, and the one after on the reset values with the GEOMETRY
+    // written after the reset. The second round follows one transfer after a
+    // register reset, so that the two rounds differ in the toggle's level.
+    for (int round = 0; round < 2; round++) begin
+      reg_write(ADDR_CONTROL, encode_control(s));
+      settle();
+      t = make_field(next_parity(), s, 90);
+      t.late_write = 1;
+      t.crossing = 1;
+      queue_field(t, 0);
+      @(posedge clk_reg);
+      #7.0;
+      fork
+        register_reset(300.0);
+      join_none
+      #150.0;
+      release_time = $realtime + 150.0;
+      t.gate = 1;
+      wait_done(t);
+      if (t.accept_time < 0.0 || t.accept_time > release_time - 100.0)
+        fail($sformatf("scenario: field %0d did not start inside the register reset", t.field.id));
+      reset_values = decode_settings(RESET_CONTROL, RESET_GEOMETRY, RESET_THRESHOLD, RESET_BLEND);
+      reset_values.width = s.width;
+      reset_values.lines = s.lines;
+      reg_write(ADDR_GEOMETRY, encode_geometry(reset_values));
+      settle();
+      t = make_field(next_parity(), reset_values, 90);
+      queue_field(t, 1);
+      wait_done(t);
+      s = reset_values;
+    end
+
+    // a lone video reset: the first fields after it run on the register file
+    video_reset(100.0);
+    settle();
+    for (int i = 0; i < 2; i++) begin
+      t = make_field(next_parity(), s, 90);
+      queue_field(t, 1);
+    end
+    wait_done(t);
+    check_status("after the crossing sweep");
   endtask
 
   task automatic mid_field_video_reset(field_track t, int beat, real length);

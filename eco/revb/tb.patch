@@ -39,7 +39,7 @@
    function automatic int clamp(int value, int low, int high);
      if (value < low) return low;
      if (value > high) return high;
-@@ -596,6 +605,7 @@
+@@ -621,6 +630,7 @@
              bit flag;
              out_beat_t beat;
              flag = own ? kept_flag[x / BLOCK_PAIRS] : block_flag[x / BLOCK_PAIRS];
@@ -57,7 +57,7 @@
  
    typedef struct {
      logic [47:0] data;
-@@ -279,18 +280,20 @@
+@@ -283,18 +284,20 @@
      s.threshold = threshold;
      s.shift = shift;
      s.motion_weight = motion_weight;
@@ -81,7 +81,7 @@
    endfunction
  
    // fields and sources
-@@ -772,7 +775,7 @@
+@@ -777,7 +780,7 @@
          known = status_mask[2];
          return fields_expected;
        end
@@ -90,7 +90,7 @@
        default: return 32'd0;
      endcase
    endfunction
-@@ -792,7 +795,7 @@
+@@ -797,7 +800,7 @@
      if (reg_we) begin
        case (index)
          0: begin
@@ -99,7 +99,7 @@
            if (reg_wdata[8]) begin
              status_expected = 0;
              flagged_expected = 0;
-@@ -1045,8 +1048,12 @@
+@@ -1050,8 +1053,12 @@
  
    // status read back once both sides are quiet
    task automatic check_status(string where);
@@ -113,7 +113,7 @@
      repeat (40) @(posedge clk_reg);
      status_mask = 3'b111;
      reg_read(ADDR_STATUS, value);
-@@ -1247,9 +1254,29 @@
+@@ -1252,9 +1259,29 @@
      f.build_streams();
    endfunction
  
@@ -144,7 +144,7 @@
      int flagged;
      int valid;
      s = make_settings(FORMAT_422, 64, 12, 120, 2, 40);
-@@ -1258,17 +1285,51 @@
+@@ -1263,17 +1290,51 @@
      expect_gapless = 1;
      exact_latency = 1;
      check_latency = 1;
@@ -201,7 +201,7 @@
      end
      $display("combed: %0d of %0d blocks flagged", flagged, valid);
      if (flagged == 0 || flagged == valid) fail("scenario: the edge flags no block or every block");
-@@ -1422,6 +1483,10 @@
+@@ -1427,6 +1488,10 @@
      reg_read(ADDR_CONTROL, value);
      reg_write(ADDR_CONTROL, 32'h0000_0000);
      reg_read(ADDR_CONTROL, value);
@@ -212,7 +212,60 @@
      reg_write(ADDR_GEOMETRY, 32'h0000_0000);
      reg_read(ADDR_GEOMETRY, value);
      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-@@ -1598,10 +1663,12 @@
+@@ -1570,6 +1635,7 @@
+     real release_time;
+     int ticket;
+     int taken;
++    int modes [8] = '{2, 0, 2, 1, 2, 3, 2, 0};
+     s = make_settings(FORMAT_422, 16, 4, 200, 2, 120);
+     apply_settings(s);
+     settle();
+@@ -1584,6 +1650,7 @@
+     for (int offset = -3; offset < 5; offset++) begin
+       next = s;
+       next.format = 1 - s.format;
++      next.detect_mode = modes[offset + 3];
+       @(posedge clk_reg);
+       write_edge = $realtime + rise_period[1];
+       pending_edge = pending_change(write_edge, rise_period[1], last_rise[0], rise_period[0]);
+@@ -1601,8 +1668,10 @@
+         fail($sformatf("scenario: field %0d was accepted at %0.3f ns, not %0.3f ns", t.field.id, t.accept_time,
+                        accept_edge));
+       if (same_settings(t.field.settings, next)) taken++;
+-      $display("crossing: pending change %0d clocks before the start of field %0d, which runs on format %0d",
+-               offset, t.field.id, t.field.settings.format);
++      else if (mode_changes(t.field, next.detect_mode, 0) == 0)
++        fail($sformatf("scenario: DETECT_MODE %0d changes no pair of field %0d", next.detect_mode, t.field.id));
++      $display("crossing: pending change %0d clocks before the start of field %0d, which runs on format %0d mode %0d",
++               offset, t.field.id, t.field.settings.format, t.field.settings.detect_mode);
+ 
+       // the next field starts after the transfer has settled
+       t = make_field(next_parity(), next, 90);
+@@ -1617,6 +1686,7 @@
+     // written after the reset. The second round follows one transfer after a
+     // register reset, so that the two rounds differ in the toggle's level.
+     for (int round = 0; round < 2; round++) begin
++      s.detect_mode = 2;
+       reg_write(ADDR_CONTROL, encode_control(s));
+       settle();
+       t = make_field(next_parity(), s, 90);
+@@ -1634,6 +1704,7 @@
+       wait_done(t);
+       if (t.accept_time < 0.0 || t.accept_time > release_time - 100.0)
+         fail($sformatf("scenario: field %0d did not start inside the register reset", t.field.id));
++      if (mode_changes(t.field, 0, 0) == 0) fail("scenario: DETECT_MODE 0 changes no pair inside the register reset");
+       reset_values = decode_settings(RESET_CONTROL, RESET_GEOMETRY, RESET_THRESHOLD, RESET_BLEND);
+       reset_values.width = s.width;
+       reset_values.lines = s.lines;
+@@ -1642,6 +1713,7 @@
+       t = make_field(next_parity(), reset_values, 90);
+       queue_field(t, 1);
+       wait_done(t);
++      if (mode_changes(t.field, 2, 0) == 0) fail("scenario: DETECT_MODE 2 changes no pair after the register reset");
+       s = reset_values;
+     end
+ 
+@@ -1720,10 +1792,12 @@
      wait_done(t[13]);
      check_status("after lead-in resets");
  
@@ -226,7 +279,7 @@
      wait_request(ticket);
      video_reset(100.0);
      settle();
-@@ -1610,6 +1677,7 @@
+@@ -1732,6 +1806,7 @@
        queue_field(t[i], 1);
      end
      wait_done(t[15]);
@@ -234,7 +287,7 @@
      check_status("after writes and a reset");
  
      // a reset that ends as the field start is offered
-@@ -1638,6 +1706,7 @@
+@@ -1760,6 +1835,7 @@
      int ticket;
      int outputs_before;
      s = make_settings(FORMAT_422, 48, 6, 500, 2, 100);
@@ -242,7 +295,7 @@
      apply_settings(s);
      settle();
      check_latency = 1;
-@@ -1669,6 +1738,7 @@
+@@ -1791,6 +1867,7 @@
      settle();
      t[2].gate = 1;
      t[3].gate = 1;
