@@ -1614,8 +1614,9 @@ module cup_tb;
 
     // A field that starts inside a register reset runs on the settings sent
     // before it, and the one after on the reset values with the GEOMETRY
-    // written after the reset. The second round follows one transfer after a
-    // register reset, so that the two rounds differ in the toggle's level.
+    // written after the reset. The second round comes three transfers after
+    // the first round's reset, so the configuration request is high when its
+    // reset pulls it low, and the video side takes the holding register again.
     for (int round = 0; round < 2; round++) begin
       reg_write(ADDR_CONTROL, encode_control(s));
       settle();

@@ -241,15 +241,15 @@
  
        // the next field starts after the transfer has settled
        t = make_field(next_parity(), next, 90);
-@@ -1617,6 +1686,7 @@
-     // written after the reset. The second round follows one transfer after a
-     // register reset, so that the two rounds differ in the toggle's level.
+@@ -1618,6 +1687,7 @@
+     // the first round's reset, so the configuration request is high when its
+     // reset pulls it low, and the video side takes the holding register again.
      for (int round = 0; round < 2; round++) begin
 +      s.detect_mode = 2;
        reg_write(ADDR_CONTROL, encode_control(s));
        settle();
        t = make_field(next_parity(), s, 90);
-@@ -1634,6 +1704,7 @@
+@@ -1635,6 +1705,7 @@
        wait_done(t);
        if (t.accept_time < 0.0 || t.accept_time > release_time - 100.0)
          fail($sformatf("scenario: field %0d did not start inside the register reset", t.field.id));
@@ -257,7 +257,7 @@
        reset_values = decode_settings(RESET_CONTROL, RESET_GEOMETRY, RESET_THRESHOLD, RESET_BLEND);
        reset_values.width = s.width;
        reset_values.lines = s.lines;
-@@ -1642,6 +1713,7 @@
+@@ -1643,6 +1714,7 @@
        t = make_field(next_parity(), reset_values, 90);
        queue_field(t, 1);
        wait_done(t);
@@ -265,7 +265,7 @@
        s = reset_values;
      end
  
-@@ -1720,10 +1792,12 @@
+@@ -1721,10 +1793,12 @@
      wait_done(t[13]);
      check_status("after lead-in resets");
  
@@ -279,7 +279,7 @@
      wait_request(ticket);
      video_reset(100.0);
      settle();
-@@ -1732,6 +1806,7 @@
+@@ -1733,6 +1807,7 @@
        queue_field(t[i], 1);
      end
      wait_done(t[15]);
@@ -287,7 +287,7 @@
      check_status("after writes and a reset");
  
      // a reset that ends as the field start is offered
-@@ -1760,6 +1835,7 @@
+@@ -1761,6 +1836,7 @@
      int ticket;
      int outputs_before;
      s = make_settings(FORMAT_422, 48, 6, 500, 2, 100);
@@ -295,7 +295,7 @@
      apply_settings(s);
      settle();
      check_latency = 1;
-@@ -1791,6 +1867,7 @@
+@@ -1792,6 +1868,7 @@
      settle();
      t[2].gate = 1;
      t[3].gate = 1;

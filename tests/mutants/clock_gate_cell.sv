@@ -1,3 +1,4 @@
+// the kit's clock gate, from its Liberty function
 module sg13g2_slgcp_1 (
   output wire GCLK,
   input  wire CLK,

@@ -55,8 +55,7 @@ else:
 EOF
 }
 
-# one bench on a copy of the sources, with a patch on top if one is given;
-# the verdict is the first line of $dir/verdict
+# one bench on a copy of the sources, with the patch on top if one is given
 judge() {
   local revision=$1 name=$2 patch_file=$3
   local dir=$work/$revision/$name
@@ -186,5 +185,5 @@ for patch_file in $mutants; do
       ;;
   esac
 done
-echo "$(echo $mutants | wc -w) mutants: $killed killed, $equivalents equivalent, $failed failed"
+echo "mutants $(echo $mutants | wc -w), killed $killed, equivalent $equivalents, failed $failed"
 [ "$failed" -eq 0 ]

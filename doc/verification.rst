@@ -1,0 +1,214 @@
+Macerata-CUP testbench
+======================
+
+cup_top is verified by one self-checking testbench (tb/cup_tb.sv). It drives
+the three input streams, out_tready, the register port and the frame-store
+bus from their own clocks, and checks every output pair, every register read
+and every bus cycle against the reference model (tb/cup_model_pkg.sv), which
+is written from the specification and the interface document. Revision B's
+testbench is the same bench with the patch in eco/revb. Sign-off builds it
+with Verilator and runs it once for each of the twelve runs in the design
+file.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it drives
+   * - test=workload
+     - two 960-pair fields with the output never stalled; gives the
+       throughput, row period and latency figures and the activity for power
+   * - test=format420
+     - 4:2:0 fields whose impulse content shows every interpolator
+       coefficient
+   * - test=combed
+     - a moving colour edge combed upstream, so that the detector flags some
+       blocks (revision B also writes DETECT_MODE inside each field)
+   * - test=stalls
+     - input gaps, output stalls and cur pauses inside a detector block
+   * - test=reach
+     - vectors up to and beyond the fetch's reach, then a format change
+   * - test=format_switch
+     - format changes between fields, with prv still in the old format
+   * - test=registers
+     - every register bit, back-to-back accesses, settings written inside a
+       field, CONTROL.enable low, writes during a video reset, clear, and the
+       configuration crossing test below
+   * - test=reset_video
+     - video resets in mid-field, in the lead-in and at a field start
+   * - test=reset_other
+     - register and bus resets in mid-traffic, and an access in the first
+       cycle after a register reset
+   * - test=reset_min
+     - each reset at its minimum length from random points of traffic, and
+       resets swept across a transfer
+   * - test=malformed
+     - parity, framing and field-number faults
+   * - test=seeded +seed=11
+     - twelve fields of random settings, gaps and stalls
+
+Configuration crossing test
+---------------------------
+
+The test closes test=registers and uses fields of 16 pairs and 4 lines. It
+plans each field from the crossing timing of the interface document (section
+Configuration crossing): the pending settings change on the third clk_video
+edge after the clk_reg edge that follows the write's sampling edge, and a
+field that starts from idle starts two clk_video edges after its first beats
+are accepted, on the settings pending before that edge.
+
+In the sweep, a CONTROL write that inverts CONTROL.format is posted just after
+a clk_reg edge, so that it is sampled on the next one. The field's first beats
+are released so that the field starts ``k`` clocks after the pending change,
+for ``k`` from -3 to 4, one clock per step. The model gives the field the new
+CONTROL for ``k`` of 1 or more and the old one otherwise, and every pair of the
+field is checked against it. A write or an acceptance that misses its planned
+edge fails the run, and so does a sweep in which other than four of the eight
+fields run on the new CONTROL. A field on the new settings follows each step,
+so that the next step's old format is that of the field before it. In
+revision B each write also changes DETECT_MODE (always between mode 2 and
+another), and each field that runs on the old mode must have pairs that the
+new mode would change.
+
+In two rounds, CONTROL is written, a register reset of 300 ns starts 7 ns
+after a clk_reg edge, and a field starts 150 ns into it. That field must run
+on the settings sent before the reset, because the reset values are sent only
+once the reset ends. GEOMETRY alone is then written, and the next field must
+run on the reset values of CONTROL, THRESHOLD and BLEND. The second round
+comes three transfers after the first round's reset, so the configuration
+request is high when its reset pulls it low, and the video side takes the
+holding register again during the reset. Revision B writes DETECT_MODE 2 before
+each round and checks that mode 0 would change pairs of both fields. Last, a
+lone video reset is followed by two fields that must run on the register
+file's values.
+
+Hand-made mutants
+-----------------
+
+tests/mutants/run.sh applies each patch of tests/mutants/reva to a copy of
+rtl/ and each of tests/mutants/revb to a copy of revision B's RTL, builds the
+bench with Verilator with the options of sign-off's bench (C++ at -O0, to
+save build time), and runs the twelve runs of the design file. A mutant is
+killed when a run fails. The script fails unless both unchanged benches pass
+and every mutant is killed or stated equivalent in its patch, which the next
+section must prove. With ``--bad`` it runs tests/cases/mutants_bad instead, a
+patch that changes only a comment, and must fail. CI runs both.
+
+.. list-table:: Results, both revisions, with the crossing test
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - revision
+     - mutant
+     - result
+   * - A
+     - regs.gate_pending always enabled
+     - killed by test=registers, swept field at ``k = -1``
+   * - A
+     - regs.gate_config_hold always enabled
+     - killed by test=registers, FLAGGED not cleared by a clear write
+   * - A
+     - field_ctrl.settings_gate always enabled
+     - killed by test=format_switch
+   * - A
+     - regs.pending without reset
+     - equivalent
+   * - A
+     - field_ctrl active settings without reset
+     - equivalent
+   * - B
+     - regs.pending_mode enable stuck high
+     - killed by test=registers, swept field at ``k = -1``
+   * - B
+     - regs.hold_mode enable stuck high
+     - killed by test=registers, field started inside the register reset
+   * - B
+     - field_ctrl.detect_mode enable stuck high
+     - killed by test=combed
+   * - B
+     - regs.file_mode without reset
+     - killed by test=registers, field after the register reset
+   * - B
+     - regs.pending_mode without reset
+     - equivalent
+   * - B
+     - field_ctrl.detect_mode without reset
+     - equivalent
+
+The script reported 11 mutants, 7 killed and 4 equivalent, with both
+unchanged benches passing, in 4 min 36 s on four cores of a shared machine.
+Its bad case fails with the comment-only mutant as a survivor.
+
+The same script on the bench as it was before the crossing test leaves
+three mutants alive that are not equivalent:
+
+.. list-table:: Survivors before and after the crossing test
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - revision
+     - mutant
+     - before
+     - after
+   * - A
+     - regs.gate_pending always enabled
+     - survived
+     - killed
+   * - B
+     - regs.pending_mode enable stuck high
+     - survived
+     - killed
+   * - B
+     - regs.hold_mode enable stuck high
+     - survived
+     - killed
+
+The forced pending enable moves the pending change two clocks earlier, so it
+shows only in fields that start one or two clocks after the true change
+(``k`` of -1 and 0). The forced holding enable cannot show through writes,
+because a second write reaches the holding register two clk_reg cycles after
+the copy, later than the video side's take. It shows in a register reset,
+where it loads the reset values into the holding register and a take during
+the reset passes them on early.
+
+With the test, sign-off's own mutant check catches 29 of 30 drawn mutants and
+20 of 20 in control logic in each revision. Its one survivor is a missing
+reset of blend.fit_motion_target.
+
+Equivalent mutants
+------------------
+
+The four missing resets change no output. The proofs below are by hand and
+are not checked by a tool.
+
+regs.pending_mode without reset (revision B), regs.pending without reset
+(revision A)
+  The pending copy loads only on an edge with config_take. config_valid is
+  cleared by the same reset and is set only on an edge with config_take, on
+  which the pending copy is loaded from the holding register, in both
+  designs alike. While config_valid is high, the two designs' pending copies
+  are therefore equal. config_valid gates stream_allow, so no beat is
+  accepted before it rises, and it gates go, so no field starts before it
+  rises. Until then the pending copy reaches only the active copy, which
+  follows it while the block is idle. Every video-side register that the
+  active copy feeds is a pipeline stage loaded with a low valid flag while
+  the block is idle, or a state that loads only on a take, a valid stage or
+  a field start. On the start edge the active copy loads the (equal) pending
+  copy, and it holds while the field runs and while any of its pairs is in
+  flight (settings_load is low), so every valid pair sees equal settings.
+field_ctrl.detect_mode without reset (revision B), field_ctrl active settings
+without reset (revision A)
+  After rst_n is released, field_active and in_flight are zero, so
+  settings_load is high and the first clk_video edge loads the active copy
+  from the pending copy, equal in both designs. The copies differ only from
+  the assertion of rst_n up to that edge. Every register that reads the
+  active copy is held in reset by the same rst_n until then. On that edge
+  the pipeline stages load with low valid flags, because every stage is empty
+  after a reset, and each is loaded again on the next edge with adv before a
+  valid pair reaches it. In the blend, target_weight is read by the weight
+  recursion only when target_valid is high, and FLAGGED counts the
+  detector's own flag, not the mode.
