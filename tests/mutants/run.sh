@@ -107,6 +107,10 @@ judge() {
       return
     fi
   done < <(design_part $design runs)
+  if [ $index -eq 0 ]; then
+    echo "error: $design lists no run" > "$dir/verdict"
+    return
+  fi
   echo "passes all $index runs" > "$dir/verdict"
 }
 
