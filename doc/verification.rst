@@ -140,8 +140,8 @@ patch that changes only a comment, and must fail. CI runs both.
      - equivalent
 
 The script reported 11 mutants, 7 killed and 4 equivalent, with both
-unchanged benches passing, in 4 min 36 s on four cores of a shared machine.
-Its bad case fails with the comment-only mutant as a survivor.
+unchanged benches passing, in 3 min 29 s on four cores of a shared machine.
+Its bad case fails in 69 s with the comment-only mutant as a survivor.
 
 The same script on the bench as it was before the crossing test leaves
 three mutants alive that are not equivalent:
