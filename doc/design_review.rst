@@ -175,7 +175,10 @@ metal-only change of revision B. The rows keep the numbers of that reading.
      - Two flops at each of four stages: register file, holding register,
        pending copy, and the active copy that loads between fields.
      - revision B, test=combed (each mode written in mid-field, checked
-       from the next field start, no change before it)
+       from the next field start, no change before it); test=registers (a
+       CONTROL write whose transfer lands on each clock from four before to
+       three after a field start, and a field started inside a register
+       reset), with the hand-made mutants of tests/mutants
    * - 11
      - Spare flops with their clocks tied off are unclocked endpoints, and
        hooking one to a built tree later breaks a full leaf's fanout of 8 or
@@ -190,10 +193,12 @@ metal-only change of revision B. The rows keep the numbers of that reading.
        and no diode or buffer can be added afterwards.
      - medium
      - The changed nets are routed with every other net held, and each
-       island carries an antenna diode and a buf_4.
+       island carries an antenna diode and a buf_4. An antenna miss takes a
+       diode within 30 um of the gate, else a route of that net from one
+       layer above the layer at fault, else a buffer beside the gate.
      - eco/route_held.tcl's comparison and its bad case; cup_top_fix's
        frozen (base layers), antenna and slack items and its nets_rerouted
-       figure (run r11)
+       figure (run r12)
    * - 13
      - The base's own checks count spare flops as flops outside the scan
        family, and the ECO's change share divides by a count copied from an
@@ -209,4 +214,21 @@ metal-only change of revision B. The rows keep the numbers of that reading.
      - medium
      - rtl/ and tb/ stay revision A. Revision B is a patch in eco/revb,
        applied by make to a copy under build/revb, with its own design file.
-     - the rtl item of all three levels in one make signoff (run r11)
+     - the rtl item of all three levels in one clean make signoff (run r12)
+   * - 15
+     - The fix stage ends with a violation of its own (an antenna miss in
+       the release check of 1.1) and make goes on to sign-off.
+     - medium
+     - The stage's gate (eco/fix_gate.tcl) fails on negative slack, a slew,
+       capacitance, antenna or router violation, a base-layer change, or a
+       figure missing from its summary.
+     - tests/cases/fix_gate_bad.sh (CI and make fix-checks); run r12
+   * - 16
+     - The fix level's configuration names the spare flops that one build's
+       mapping chose, which another correct build can choose differently.
+     - medium
+     - make writes the names from the build's database
+       (eco/fix_crossing.tcl) into a file that the configuration includes,
+       and checks the configuration against the database.
+     - make fix-checks with its two bad cases; cup_top_fix's crossings item
+       (run r12)

@@ -11,7 +11,8 @@ the interface document (Macerata-CUP interface).
 
 Figures come from the run named with each. The figures of the three levels
 in the table at the end come from run r11 (release 1.1), whose sign-off is
-given in its run record. Some sections keep figures of run r10 (release
+given in its run record; run r12 (release 1.1.1) rebuilt the same frozen and
+ECO stages and its figures are in its own record. Some sections keep figures of run r10 (release
 1.0.1, no spare cells), whose placement and clock tree the spare islands
 changed only slightly; each names its run. The grid and the scan chains are
 described from run r8, and r11 keeps their counts (chains of 402 to 407
@@ -564,12 +565,17 @@ cup_top_fix. Such a change proceeds as follows:
    (ports after their input buffers, register outputs, clock-gate enables,
    nets that synthesis keeps for the purpose).
 2. The patch is synthesised onto the spare types alone (eco/revb/patch_synth.tcl)
-   and each cell is placed on the nearest free spare of its type, flops on the
-   clock of their register (eco/fix_map.tcl). Spare flops already sit on the
-   clk_video or clk_reg tree, so no sink is added to a built tree.
-3. The changed nets are routed with every other net held (eco/route_held.tcl).
-4. The result is extracted and timed on the kit of the level, and signed off
-   with a [frozen] table that keeps the base layers.
+   and each cell is placed on a free spare of its type, flops on the clock
+   of their register, by the shortest estimated wire of the patch's nets
+   (eco/fix_map.tcl). Spare flops already sit on the clk_video or clk_reg
+   tree, so no sink is added to a built tree.
+3. The changed nets are routed with every other net held (eco/route_held.tcl),
+   and antenna misses are mended by the rule of the specification (a near
+   spare diode, a route from a higher layer, or a near spare buffer).
+4. The result is extracted and timed on the kit of the level, passes the
+   stage's own gate, and is signed off with a [frozen] table that keeps the
+   base layers. Where the configuration names spare cells, make writes the
+   names from the built database.
 
 The islands, as scripts/spares.tcl reports them on the frozen level of the
 release run, are listed below. Free counts are those before revision B; the

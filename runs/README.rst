@@ -146,3 +146,14 @@ own parasitics estimates.
      - 0
      - 538,124, 545,149 and 545,149
      - r11_release.rst
+   * - r12
+     - 59f3971
+     - release 1.1.1: one clean make signoff, three levels, then make
+       handoff
+     - +0.083, +0.122 and +0.118
+     - 0
+     - +0.075, +0.081 and +0.080
+     - 0
+     - 0
+     - 537,986, 545,113 and 545,113
+     - r12_release.rst
