@@ -7,7 +7,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs
 ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base
-FLOW_COMMON = flow/config.mk flow/common.tcl flow/stage.sh
+FLOW_COMMON = flow/config.mk flow/common.tcl flow/stage.sh $(LEVEL_INPUTS)
+
+# the database that the final stage starts from: cup_top_s places its second
+# pass of spare islands after repair
+ifeq ($(LEVEL),cup_top_s)
+FINAL_START = $(BUILD)/9_spares.odb
+else
+FINAL_START = $(BUILD)/9_repair.odb
+endif
 
 .PHONY: all synth floorplan scan pdn place stitch cts route repair final clean
 .PHONY: do-synth
@@ -49,6 +57,14 @@ place: pdn
 clean:
 	rm -rf $(BUILD)
 
+# the trial of a floorplan: the placed design routed globally, with density
+# by region, overflow by layer, placed paths and a picture
+.PHONY: trial
+trial: place
+	@$(STAGE) 5_trial $(BUILD)/5_trial.odb \
+	  $(BUILD)/5_place.odb flow/trial.tcl flow/picture.py $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/trial.tcl
+
 stitch: place
 	@$(STAGE) 6_stitch $(BUILD)/6_stitch.odb \
 	  $(BUILD)/5_place.odb $(SDC_FILE) flow/stitch.tcl $(FLOW_COMMON) \
@@ -69,8 +85,8 @@ repair: route
 	  $(BUILD)/8_route.odb $(SDC_FILE) flow/repair.tcl flow/extract.tcl flow/extract_apart.tcl $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/repair.tcl
 final: repair
-	@$(STAGE) 10_final $(BUILD)/final/$(DESIGN_NAME).gds \
-	  $(BUILD)/9_repair.odb $(SDC_FILE) flow/finish.tcl flow/extract.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
+	@FINAL_START=$(FINAL_START) $(STAGE) 10_final $(BUILD)/final/$(DESIGN_NAME).gds \
+	  $(FINAL_START) $(SDC_FILE) flow/finish.tcl flow/extract.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/finish.tcl
 
 # the project's own checks, and the whole sign-off
@@ -212,3 +228,19 @@ fix-checks: fix eco-checks
 
 signoff-fix: fix-checks
 	signoff run signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)
+
+# the small-outline derivative cup_top_s: revision B on the revised kit, a
+# full-layer base built by the block's stages with LEVEL=cup_top_s (settings
+# in flow/cup_top_s.mk), in build/cup_top_s
+.PHONY: place-s trial-s final-s
+S_BUILD = $(PROJECT_DIR)/build/cup_top_s
+LEVEL_S = $(MAKE) --no-print-directory LEVEL=cup_top_s
+
+place-s: revb eco-kit
+	$(LEVEL_S) place
+
+trial-s: revb eco-kit
+	$(LEVEL_S) trial
+
+final-s: revb eco-kit
+	$(LEVEL_S) final

@@ -8,10 +8,25 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# the level's constraints: the block's SDC and any that the level adds
+proc read_constraints { } {
+  read_sdc $::env(SDC_FILE)
+  if { [info exists ::env(SDC_EXTRA)] } {
+    foreach file $::env(SDC_EXTRA) {
+      read_sdc $file
+    }
+  }
+}
+
+# wire resistance and capacitance of the level's kit
+proc set_kit_rc { } {
+  source $::env(SET_RC_FILE)
+}
+
 proc load_stage { database } {
   read_db $database
-  read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_constraints
+  set_kit_rc
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

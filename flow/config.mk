@@ -28,8 +28,9 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 
 export CORNERS = slow fast
-# extraction rules of the kit, nominal capacitance
+# extraction rules and wire RC of the kit, nominal capacitance
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export SET_RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
@@ -109,3 +110,12 @@ export REPAIR_CAP_MARGIN = 20
 export SPARE_PITCH = 200
 export SPARE_REACH = 180
 export SPARE_REG_ISLANDS = 3
+
+# Another level of the same flow: LEVEL=cup_top_s reads the settings of the
+# small-outline derivative after these, and its own build folder
+LEVEL ?= cup_top
+ifeq ($(LEVEL),cup_top_s)
+include $(PROJECT_DIR)/flow/cup_top_s.mk
+else ifneq ($(LEVEL),cup_top)
+$(error LEVEL is $(LEVEL); the flow builds cup_top and cup_top_s)
+endif

@@ -498,7 +498,7 @@ if { [trim_leads $macros] > 0 } {
 
 # timing from here on counts from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 repair_timing -setup -verbose
 
 # scan_en is released for hold repair, so that the shift paths between

@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/extract.tcl
 set ::stage final
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/9_repair.odb
+load_stage $::env(FINAL_START)
 
 set block [ord::get_db_block]
 set final $::env(BUILD_DIR)/final

@@ -7,8 +7,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_constraints
+set_kit_rc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -83,19 +83,39 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
-# macro rows from the top, bands between rows 1 and 2 and between rows 3 and 4
+# macro rows from the top: band A between rows 1 and 2, the middle gap
+# between rows 2 and 3, band B between rows 3 and 4. BAND_HEIGHTS, where set,
+# gives band A, the middle gap and band B in um, row 2 and row 3 on the
+# nearest row of sites; else the height that the rows leave is split equally.
 set gap [expr { ($core_height - 4 * $macro_height) / 3.0 }]
-set row_y [list \
-  [expr { $core_y1 - $macro_height }] \
-  [expr { $core_y0 + round((2 * $macro_height + 2 * $gap) / $row_height) * $row_height }] \
-  [expr { $core_y0 + round(($macro_height + $gap) / $row_height) * $row_height }] \
-  $core_y0]
+if { [info exists ::env(BAND_HEIGHTS)] && $::env(BAND_HEIGHTS) != "" } {
+  lassign $::env(BAND_HEIGHTS) band_a_height middle_height band_b_height
+  if { abs($band_a_height + $middle_height + $band_b_height - ($core_height - 4 * $macro_height)) > $row_height } {
+    error [format "floorplan: BAND_HEIGHTS add up to %.2f um, the macro rows leave %.2f um" \
+      [expr { $band_a_height + $middle_height + $band_b_height }] [expr { $core_height - 4 * $macro_height }]]
+  }
+  set row_y [list \
+    [expr { $core_y1 - $macro_height }] \
+    [expr { $core_y0 + round(($core_height - 2 * $macro_height - $band_a_height) / $row_height) * $row_height }] \
+    [expr { $core_y0 + round(($macro_height + $band_b_height) / $row_height) * $row_height }] \
+    $core_y0]
+} else {
+  set row_y [list \
+    [expr { $core_y1 - $macro_height }] \
+    [expr { $core_y0 + round((2 * $macro_height + 2 * $gap) / $row_height) * $row_height }] \
+    [expr { $core_y0 + round(($macro_height + $gap) / $row_height) * $row_height }] \
+    $core_y0]
+}
 set halo $::env(MACRO_HALO)
 set channel_x0 [expr { $core_x0 + $macro_width + $halo }]
 set channel_x1 [expr { $core_x1 - $macro_width - $halo }]
-puts [format "floorplan: bands of %.2f um between macro rows, channel %.2f um wide" \
-  $gap [expr { $channel_x1 - $channel_x0 }]]
-if { $gap < 4 * $halo } {
+set heights [list \
+  [expr { [lindex $row_y 0] - [lindex $row_y 1] - $macro_height }] \
+  [expr { [lindex $row_y 1] - [lindex $row_y 2] - $macro_height }] \
+  [expr { [lindex $row_y 2] - [lindex $row_y 3] - $macro_height }]]
+puts [format "floorplan: band A %.2f um, middle gap %.2f um, band B %.2f um between macro rows, channel %.2f um wide" \
+  {*}$heights [expr { $channel_x1 - $channel_x0 }]]
+if { [tcl::mathfunc::min {*}$heights] < 4 * $halo } {
   error "floorplan: the bands are too narrow for the macro halos"
 }
 

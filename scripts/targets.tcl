@@ -2,8 +2,8 @@
 # and CHECK_DESIGN naming a routed or placed database
 source flow/common.tcl
 read_db $::env(CHECK_DESIGN)
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_constraints
+set_kit_rc
 set block [ord::get_db_block]
 
 set passed 0
