@@ -1,7 +1,8 @@
 include flow/config.mk
 
 BUILD = $(BUILD_DIR)
-STAGE = flow/stage.sh
+# every stage holds NUM_CORES of the machine's cores while it runs
+STAGE = flow/cores.sh $(NUM_CORES) flow/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs
@@ -126,20 +127,27 @@ checks: final
 SIGNOFF_FLAGS =
 
 # Each level's sign-off starts once that level and its checks are built, so
-# cup_top's runs while the ECO and fix stages build. Three jobs at most: one
-# eight-thread stage and two sign-off runs fit the fifteen cores. Recording
-# runs go one after another, since each rewrites runs/signoff.csv.
-SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
+# cup_top's runs while the ECO and fix stages build, beside cup_top_s's
+# stages. Stages and sign-off runs hold their cores through flow/cores.sh, so
+# the jobs that make starts side by side never ask for more threads than the
+# machine has. With -k a level that fails does not stop the others; the
+# verdicts of all four are printed at the end, and make fails unless each is
+# PASS. Recording runs take turns, since each rewrites runs/signoff.csv.
+SIGNOFF_CORES = 4
+SIGNOFF_RUN = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock build/.record) flow/cores.sh $(SIGNOFF_CORES) signoff run
+LEVELS = cup_top cup_top_eco cup_top_fix cup_top_s
 
-.PHONY: signoff-top signoff-eco
+.PHONY: signoff-top signoff-eco signoff-s
 signoff:
-	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -Otarget signoff-top signoff-eco signoff-fix
+	@rm -f $(foreach level,$(LEVELS),build/signoff/$(level)/report.json)
+	@$(MAKE) --no-print-directory -k -j8 -Otarget signoff-top signoff-eco signoff-fix signoff-s; \
+	  status=$$?; scripts/verdicts.sh $(LEVELS) || status=1; exit $$status
 
 signoff-top: checks
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 
 signoff-eco: eco-checks
-	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
 # hand-off views of each level, none of them committed
 .PHONY: handoff
@@ -227,7 +235,7 @@ fix-checks: fix eco-checks
 	grep '^FAIL fix_crossing: .* gives hold_mode_0 = spare_x0_y0_ff0, but ' $(FIX_BUILD)/crossing_wrong_bad.log
 
 signoff-fix: fix-checks
-	signoff run signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME)_fix.toml $(SIGNOFF_FLAGS)
 
 # the small-outline derivative cup_top_s: revision B on the revised kit, a
 # full-layer base built by the block's stages with LEVEL=cup_top_s (settings

@@ -4,6 +4,10 @@
 
 export BUILD_DIR = $(PROJECT_DIR)/build/cup_top_s
 
+# Six threads a stage, so that this level builds beside cup_top's eight-thread
+# stages on fifteen cores; runs repeat exactly only at one thread count
+export NUM_CORES = 6
+
 # revision B's function: the patched copy of the RTL that make revb writes
 DESIGN_JSON = $(PROJECT_DIR)/eco/revb/design.json
 
@@ -27,7 +31,7 @@ export SCAN_FLOP = sg13g2_sdfrbpq_2
 
 # Outline: at most three quarters of cup_top's die (3,802,000 um2), 1.3 times
 # taller than wide, on whole sites (0.48 um) and rows (3.78 um): 3,562 sites
-# by 588 rows, 1,709.76 x 2,222.64 um = 3,800,178 um2, with cup_top's margin
+# by 588 rows, 1,709.76 x 2,222.64 um = 3,800,181 um2, with cup_top's margin
 # of 21 sites and 3 rows around a core of 1,689.60 x 2,199.96 um.
 export DIE_AREA = 0 0 1709.76 2222.64
 export CORE_AREA = 10.08 11.34 1699.68 2211.30

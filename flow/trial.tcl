@@ -112,12 +112,10 @@ if { $overflow_layers == 0 } {
 estimate_parasitics -global_routing
 lassign [timing_summary $summary "placed, global routes"] worst_setup worst_hold
 puts $summary [format "worst setup slack %.3f ns" $worst_setup]
-tee -quiet -file $reports/trial_paths.txt {
-  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-    -format end
-  report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
-    -fields {input_pins slew cap fanout} -digits 3
-}
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_count 1 \
+  -format end > $reports/trial_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_count 1 \
+  -fields {input_pins slew capacitance fanout} -digits 3 >> $reports/trial_paths.txt
 close $summary
 
 # the picture: cells, macros, pins and the bus stage regions
