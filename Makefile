@@ -244,3 +244,5 @@ trial-s: revb eco-kit
 
 final-s: revb eco-kit
 	$(LEVEL_S) final
+
+include scripts/checks_s.mk
