@@ -1,8 +1,11 @@
-# usage: CHECK_DESIGN=placed.odb|placed.def [PIN_TABLE=doc/pin_order.rst] openroad -exit scripts/check_pin_table.tcl
+# usage: CHECK_DESIGN=placed.odb|placed.def [LEVEL=cup_top_s] [PIN_TABLE=doc/pin_order.rst] openroad -exit scripts/check_pin_table.tcl
 # A DEF needs the flow's settings in the environment, as for scripts/pin_table.tcl.
 
 set scripts [file dirname [file normalize [info script]]]
 set committed [file join [file dirname $scripts] doc pin_order.rst]
+if { [info exists ::env(LEVEL)] && $::env(LEVEL) == "cup_top_s" } {
+  set committed [file join [file dirname $scripts] doc pin_order_s.rst]
+}
 if { [info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) != "" } {
   set committed $::env(PIN_TABLE)
 }
