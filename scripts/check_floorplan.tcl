@@ -1,4 +1,5 @@
-# usage, with the flow's settings in the environment:
+# usage, with the flow's settings in the environment (and LEVEL=cup_top_s for
+# the derivative):
 #   CHECK_DESIGN=placed.odb|placed.def CHECK_FLOORPLAN=2_floorplan.odb openroad -exit scripts/check_floorplan.tcl
 
 set passed 0
@@ -26,6 +27,16 @@ proc setting { name } {
   return $::env($name)
 }
 
+# cup_top_s has its own outline, utilisation, bands, bus pitch and kit
+set level cup_top
+if { [info exists ::env(LEVEL)] && $::env(LEVEL) != "" } {
+  set level $::env(LEVEL)
+}
+if { $level ni {cup_top cup_top_s} } {
+  error "check_floorplan: no targets for LEVEL $level"
+}
+set derivative [expr { $level == "cup_top_s" }]
+
 # utilisation at the floorplan, cells and macros over the core
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)
@@ -38,8 +49,13 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set core_area [expr { [um $floorplan [$core dx]] * [um $floorplan [$core dy]] }]
 set utilisation [expr { 100.0 * $area / $core_area }]
-item utilisation [expr { abs($utilisation - 50.0) <= 0.5 && [setting CORE_UTILIZATION] == 50 }] \
-  [format "%.2f%% of the fixed core at the floorplan (outline derived at %s%%)" $utilisation [setting CORE_UTILIZATION]]
+if { $derivative } {
+  item utilisation [expr { $utilisation >= 60.0 && $utilisation <= 75.0 }] \
+    [format "%.2f%% of the fixed core at the floorplan (limits 60%% to 75%%)" $utilisation]
+} else {
+  item utilisation [expr { abs($utilisation - 50.0) <= 0.5 && [setting CORE_UTILIZATION] == 50 }] \
+    [format "%.2f%% of the fixed core at the floorplan (outline derived at %s%%)" $utilisation [setting CORE_UTILIZATION]]
+}
 
 # placed design
 set design $::env(CHECK_DESIGN)
@@ -74,10 +90,33 @@ item outline [expr { [llength $outline] == 0 }] \
   [format "die %.2f x %.2f um, core %.2f x %.2f um %s" [um $block [$die dx]] [um $block [$die dy]] \
     [um $block [$core dx]] [um $block [$core dy]] [join $outline {; }]]
 
+if { $derivative } {
+  set die_area [expr { [um $block [$die dx]] * [um $block [$die dy]] }]
+  item die_area [expr { $die_area <= 3802000 }] [format "%.0f um2 (limit 3802000 um2)" $die_area]
+}
+
+# The die is whole sites wide, and its height is the whole number of rows
+# nearest to 1.3 times its width.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set die_rows [expr { double([$die dy]) / $row_height }]
+set target_rows [expr { round(1.3 * [$die dx] / $row_height) }]
+set wrong {}
+if { [$die dx] % $site_width != 0 } {
+  lappend wrong "die width off the site grid"
+}
+if { $die_rows != $target_rows } {
+  lappend wrong [format "die height %.2f rows, 1.3 times the width is %d rows" $die_rows $target_rows]
+}
 set aspect [expr { double([$core dy]) / [$core dx] }]
-item aspect_ratio [expr { abs($aspect - 1.3) <= 0.013 && [setting CORE_ASPECT_RATIO] == 1.3 }] \
-  [format "core %.2f x %.2f um, height over width %.4f (target 1.3, setting %s)" \
-    [um $block [$core dx]] [um $block [$core dy]] $aspect [setting CORE_ASPECT_RATIO]]
+if { abs($aspect - 1.3) > 0.013 || [setting CORE_ASPECT_RATIO] != 1.3 } {
+  lappend wrong [format "core height over width %.4f, setting %s" $aspect [setting CORE_ASPECT_RATIO]]
+}
+set summary [format "die %.2f x %.2f um, height over width %.4f in %.0f rows of %.2f um, core %.2f x %.2f um at %.4f" \
+  [um $block [$die dx]] [um $block [$die dy]] [expr { double([$die dy]) / [$die dx] }] $die_rows \
+  [um $block $row_height] [um $block [$core dx]] [um $block [$core dy]] $aspect]
+item aspect_ratio [expr { [llength $wrong] == 0 }] [join [concat [list $summary] $wrong] {; }]
 
 # macros
 set macros {}
@@ -217,17 +256,74 @@ dict for {group entry} $groups {
 }
 item pin_settings [expr { [llength $wrong] == 0 }] "six pin groups as specified [join $wrong {; }]"
 
-# Vertical limits of each west and east group come from the macro rows: band A
-# lies between rows 1 and 2, the middle gap between rows 2 and 3, and band B
-# between rows 3 and 4.
+# band A between macro rows 1 and 2, the middle gap between rows 2 and 3,
+# band B between rows 3 and 4, and the channel between the columns
 set macro_height [[[lindex $macros 0] getBBox] getDY]
+set heights [list \
+  [expr { [lindex $row_y 0] - [lindex $row_y 1] - $macro_height }] \
+  [expr { [lindex $row_y 1] - [lindex $row_y 2] - $macro_height }] \
+  [expr { [lindex $row_y 2] - [lindex $row_y 3] - $macro_height }]]
+set halo_dbu [expr { round($halo * [$block getDbUnitsPerMicron]) }]
+set channel_x0 [expr { [tcl::mathfunc::max {*}[lmap inst $macros {
+  expr { [[$inst getBBox] xMin] == $core_x0 ? [[$inst getBBox] xMax] : [continue] } }]] + $halo_dbu }]
+set channel_x1 [expr { [tcl::mathfunc::min {*}[lmap inst $macros {
+  expr { [[$inst getBBox] xMax] == $core_x1 ? [[$inst getBBox] xMin] : [continue] } }]] - $halo_dbu }]
+
+# BAND_HEIGHTS places rows 2 and 3 on the nearest row of sites, so each
+# height may differ from its setting by up to one row.
+if { [info exists ::env(BAND_HEIGHTS)] && $::env(BAND_HEIGHTS) != "" } {
+  set wrong {}
+  if { [llength [setting BAND_HEIGHTS]] != 3 } {
+    lappend wrong "BAND_HEIGHTS gives [llength [setting BAND_HEIGHTS]] heights"
+  }
+  foreach name {"band A" "middle gap" "band B"} height $heights target [setting BAND_HEIGHTS] {
+    if { $target == "" || abs([um $block $height] - $target) > [um $block $row_height] } {
+      lappend wrong [format "%s %.2f um, set %s um" $name [um $block $height] $target]
+    }
+  }
+  if { [lindex $heights 1] <= max([lindex $heights 0], [lindex $heights 2]) } {
+    lappend wrong "the middle gap is not the largest"
+  }
+  set summary [format "band A %.2f um, middle gap %.2f um, band B %.2f um, BAND_HEIGHTS %s within one row" \
+    {*}[lmap height $heights { um $block $height }] [setting BAND_HEIGHTS]]
+  item bands [expr { [llength $wrong] == 0 }] [join [concat [list $summary] $wrong] {; }]
+} elseif { $derivative } {
+  item bands 0 "BAND_HEIGHTS is not set"
+}
+
+# Pins lie between the macro halos: the side groups within their band or the
+# middle gap, the bus within the channel.
 set bands [dict create \
-  west_upper [list [expr { [lindex $row_y 1] + $macro_height }] [lindex $row_y 0]] \
-  west_lower [list [expr { [lindex $row_y 3] + $macro_height }] [lindex $row_y 2]] \
-  west_middle [list [expr { [lindex $row_y 2] + $macro_height }] [lindex $row_y 1]] \
-  east_middle [list [expr { [lindex $row_y 2] + $macro_height }] [lindex $row_y 1]] \
-  north [list [$die xMin] [$die xMax]] \
-  south [list [$die xMin] [$die xMax]]]
+  west_upper [list [expr { [lindex $row_y 1] + $macro_height + $halo_dbu }] [expr { [lindex $row_y 0] - $halo_dbu }]] \
+  west_lower [list [expr { [lindex $row_y 3] + $macro_height + $halo_dbu }] [expr { [lindex $row_y 2] - $halo_dbu }]] \
+  west_middle [list [expr { [lindex $row_y 2] + $macro_height + $halo_dbu }] [expr { [lindex $row_y 1] - $halo_dbu }]] \
+  east_middle [list [expr { [lindex $row_y 2] + $macro_height + $halo_dbu }] [expr { [lindex $row_y 1] - $halo_dbu }]] \
+  north [list $channel_x0 $channel_x1] \
+  south [list $channel_x0 $channel_x1]]
+
+# the macro whose keep-out a misplaced pin faces, for the message
+proc beside { position edge } {
+  global slots halo_dbu
+  dict for {label slot} $slots {
+    lassign $slot side row inst
+    set box [$inst getBBox]
+    if { $edge in {left right} } {
+      set facing [expr { $side == ($edge == "left" ? "west" : "east") }]
+      set low [$box yMin]
+      set high [$box yMax]
+    } elseif { $edge in {top bottom} } {
+      set facing [expr { $row == ($edge == "top" ? 0 : 3) }]
+      set low [$box xMin]
+      set high [$box xMax]
+    } else {
+      return ""
+    }
+    if { $facing && $position >= $low - $halo_dbu && $position <= $high + $halo_dbu } {
+      return " beside $label"
+    }
+  }
+  return ""
+}
 
 proc edge_of { die box } {
   if { [$box xMin] == [$die xMin] } {
@@ -263,7 +359,8 @@ dict for {group entry} $groups {
         set position [expr { ([$box xMin] + [$box xMax]) / 2 }]
       }
       if { $placed_edge != $edge || $position < $low || $position > $high } {
-        lappend wrong [format "%s on the %s edge at %.2f" [$bterm getName] $placed_edge [um $block $position]]
+        lappend wrong [format "%s on the %s edge at %.2f%s" [$bterm getName] $placed_edge [um $block $position] \
+          [beside $position $placed_edge]]
       }
     }
   }
@@ -319,6 +416,39 @@ for { set bit 0 } { $bit < $width } { incr bit } {
 item fsw_straight [expr { $width == 256 && [llength $wrong] == 0 }] \
   "$width bits, fsw_in over fsw_out, rising x from bit 0 [join [lrange $wrong 0 4] {; }]"
 
+# the derivative's channel holds the bus on every second Metal4 track
+if { $derivative } {
+  set bus_x [lmap bit [lsort -integer [dict keys [dict get $buses fsw_in]]] { dict get $buses fsw_in $bit }]
+  set span [expr { [lindex $bus_x end] - [lindex $bus_x 0] }]
+  set channel_width [expr { $channel_x1 - $channel_x0 }]
+  item channel [expr { $channel_width >= $span + $site_width }] \
+    [format "%.2f um between the macro halos, at least the bus span %.2f um and one site" \
+      [um $block $channel_width] [um $block $span]]
+
+  set tech [[ord::get_db] getTech]
+  set tracks [[$block findTrackGrid [$tech findLayer [setting PIN_LAYER_VERTICAL]]] getGridX]
+  set track [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+  set wrong {}
+  set last ""
+  foreach x $bus_x {
+    if { [lsearch -sorted -integer -exact $tracks $x] < 0 } {
+      lappend wrong [format "a pin at %.3f off the tracks" [um $block $x]]
+    }
+    if { $last != "" && $x - $last != 2 * $track } {
+      lappend wrong [format "pins at %.3f and %.3f" [um $block $last] [um $block $x]]
+    }
+    set last $x
+  }
+  set offset [expr { (([lindex $bus_x 0] + [lindex $bus_x end]) - ($channel_x0 + $channel_x1)) / 2.0 }]
+  if { abs($offset) > $track / 2.0 } {
+    lappend wrong "the bus is off the channel's centre by more than half a track"
+  }
+  set summary [format "%d fsw_in pins at a mean pitch of %.3f um, set at two %s tracks of %.2f um, %.3f um off the channel's centre" \
+    [llength $bus_x] [um $block [expr { $span / ([llength $bus_x] - 1.0) }]] [setting PIN_LAYER_VERTICAL] \
+    [um $block $track] [um $block $offset]]
+  item bus_pitch [expr { [llength $wrong] == 0 }] [join [concat [list $summary] [lrange $wrong 0 4]] {; }]
+}
+
 # signal routing layers, in the settings and on every port
 set tech [[ord::get_db] getTech]
 set bottom [[$tech findLayer Metal2] getRoutingLevel]
@@ -340,14 +470,23 @@ foreach bterm [$block getBTerms] {
 item routing_layers [expr { [setting MIN_ROUTING_LAYER] == "Metal2" && [setting MAX_ROUTING_LAYER] == "Metal5" && [llength $wrong] == 0 }] \
   "settings [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], [llength $wrong] signal pins outside Metal2 to Metal5 [lrange $wrong 0 4]"
 
-# cells that the rule revision bans, and the scan flop in any drive
+# Cells that the rule revision bans, and the scan flop in any drive. The
+# derivative is built on the revised kit, which bans the drive-1 flops too.
+set banned_masters {sg13g2_sdfbbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set banned_text "sg13g2_sdfbbp_1 or a delay cell"
+set scan_flop sg13g2_sdfrbpq_1
+if { $derivative } {
+  lappend banned_masters sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1
+  set banned_text "a drive-1 flop, sg13g2_sdfbbp_1 or a delay cell"
+  set scan_flop sg13g2_sdfrbpq_2
+}
 regsub {_[0-9]+$} [setting SCAN_FLOP] {_*} scan_family
 set banned {}
 set plain {}
 set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if { $master == "sg13g2_sdfbbp_1" || [string match sg13g2_dlygate* $master] } {
+  if { $master in $banned_masters || [string match sg13g2_dlygate* $master] } {
     lappend banned "[$inst getName] ($master)"
   } elseif { [string match sg13g2_*df* $master] && ![string match $scan_family $master] } {
     if { [string match spare_* [$inst getName]] } {
@@ -358,11 +497,10 @@ foreach inst $cells {
   }
 }
 set dont_use [setting DONT_USE_CELLS]
-set allowed [expr { "sg13g2_sdfbbp_1" ni $dont_use || "sg13g2_dlygate4sd1_1" ni $dont_use \
-  || "sg13g2_dlygate4sd2_1" ni $dont_use || "sg13g2_dlygate4sd3_1" ni $dont_use }]
+set allowed [llength [lmap master $banned_masters { expr { $master in $dont_use ? [continue] : $master } }]]
 item banned_cells [expr { [llength $banned] == 0 && !$allowed }] \
-  "[llength $banned] instances of sg13g2_sdfbbp_1 or a delay cell, [expr { $allowed ? "not all" : "all" }] in DONT_USE_CELLS [lrange $banned 0 4]"
-item scan_flops [expr { [setting SCAN_FLOP] == "sg13g2_sdfrbpq_1" && [llength $plain] == 0 }] \
+  "[llength $banned] instances of $banned_text, [expr { $allowed ? "not all" : "all" }] in DONT_USE_CELLS [lrange $banned 0 4]"
+item scan_flops [expr { [setting SCAN_FLOP] == $scan_flop && [llength $plain] == 0 }] \
   "[llength $plain] flops other than $scan_family, spares ($spare_flops) aside [lrange $plain 0 4]"
 
 # pin order against the committed table
