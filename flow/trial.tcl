@@ -107,13 +107,22 @@ if { $overflow_layers == 0 } {
   error "trial: no overflow table found in the global router's report"
 }
 
-# placed timing on the global routes, slow corner, with the design as the
-# flow leaves it after placement (clocks ideal)
+# placed timing on the global routes, slow corner, clocks ideal: as
+# placement left it, then after the electrical repair that the tree stage
+# starts with, since a few long nets that placement judged short dominate the
+# first figure
 estimate_parasitics -global_routing
 lassign [timing_summary $summary "placed, global routes"] worst_setup worst_hold
 puts $summary [format "worst setup slack %.3f ns" $worst_setup]
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_count 1 \
+  -fields {input_pins slew capacitance fanout} -digits 3 > $reports/trial_paths.txt
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+estimate_parasitics -global_routing
+lassign [timing_summary $summary "placed, global routes, after repair_design"] worst_setup worst_hold
+puts $summary [format "worst setup slack after repair_design %.3f ns, %.1f%% of the clk_video period" \
+  $worst_setup [expr { 100 * $worst_setup / [get_property [get_clocks clk_video] period] }]]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_count 1 \
-  -format end > $reports/trial_paths.txt
+  -format end >> $reports/trial_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_count 1 \
   -fields {input_pins slew capacitance fanout} -digits 3 >> $reports/trial_paths.txt
 close $summary

@@ -16,3 +16,19 @@ floorplan-check-s:
 	CHECK_DESIGN=$(BUILD)/5_place.odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	rm -rf $(BUILD)/floorplan_bad
 	tests/cases/floorplan_s_bad.sh $(BUILD) $(BUILD)/floorplan_bad
+
+# every check of cup_top_s on its final database, then its sign-off
+.PHONY: checks-s signoff-s targets-s
+checks-s: banned-s floorplan-s targets-s
+	scripts/xcheck/run.sh --design eco/revb/design.json --layout $(S_BUILD)/final/$(DESIGN_NAME).v
+	scripts/scan/run.sh --db $(S_BUILD)/final/$(DESIGN_NAME).odb
+
+targets-s: final-s
+	$(LEVEL_S) targets-check-s
+
+targets-check-s:
+	$(if $(filter cup_top_s,$(LEVEL)),,$(error targets-check-s runs with LEVEL=cup_top_s))
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/targets.tcl
+
+signoff-s: checks-s
+	$(SIGNOFF_RUN) signoff/cup_top_s.toml $(SIGNOFF_FLAGS)
