@@ -820,3 +820,190 @@ that the summary lacks, stops make at the stage.
 The eight new flops are not in a scan chain, so scan does not test them or
 the logic in front of them. That loss of coverage is stated in revision B's
 specification.
+
+Small-outline derivative cup_top_s
+----------------------------------
+
+cup_top_s is revision B built again as a full-layer base in a smaller die,
+for the converter's cost-down board. It is a level of its own, made by the
+block's stages from synthesis to the GDS with ``LEVEL=cup_top_s``, whose
+settings are in flow/cup_top_s.mk and whose build folder is build/cup_top_s.
+Its source is the revision B copy of the RTL that make writes under
+build/revb, so it has the ports, registers, function and IDENTITY of
+cup_top_fix. cup_top, cup_top_eco and cup_top_fix are built from the same
+checkout as before. The limits are cup_top's with a die area goal of
+3,802,000 um2 (signoff/cup_top_s.limits.toml).
+
+Outline
+~~~~~~~
+
+The die of cup_top_s takes at most three quarters of cup_top's die of
+5,069,600 um2, which is 3,802,200 um2, and the specification's limit rounds
+that down to 3,802,000 um2. At cup_top's aspect ratio of 1.3 the widest die
+within the limit is 1,710.15 um, or 3,562 whole sites of 0.48 um
+(1,709.76 um). 1.3 times that width is 2,222.69 um, and the nearest whole
+number of rows of 3.78 um is 588 (2,222.64 um). The die is therefore
+1,709.76 x 2,222.64 um, or 3,800,181 um2. cup_top's margin of 21 sites and
+3 rows (10.08 and 11.34 um) leaves a core of 1,689.60 x 2,199.96 um,
+3,520 sites by 582 rows, from (10.08, 11.34) to (1699.68, 2211.30).
+
+Revision B's netlist takes 377,912 um2 of cells once the synthesis buffers are
+removed, and the eight macros take 2,113,338 um2 as in cup_top. Over the core
+that gives a starting utilisation of 67.02% of cells and macros, as the
+floorplan stage's log reports it. Both boxes are fixed in the level's
+settings, and the floorplan check holds the utilisation at the floorplan to
+60 to 75% and the die area to the limit.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep cup_top's slots and orientations in two columns of four,
+flush with the core's west and east edges at x = 10.08 and 1014.19 um. That
+leaves 318.62 um between the columns and 278.62 um between their 20 um halos,
+against 544 um between the halos in cup_top. Turned macros would need
+2,742 um of height (four macro widths) in a core of 2,199.96 um, so this
+outline has no wider channel.
+
+The bus crosses on every second Metal4 track, a pitch of 0.96 um, which is the
+widest whole-track pitch at which 256 bits fit between the halos. The bits
+span 244.8 um from x = 732.48 um, centred on the channel. Each stage region
+spans the bus and is sized for the 256 flops (sg13g2_sdfrbpq_2) at half fill,
+which gives 37 rows. The regions stand at about two thirds and one third of
+the core height:
+
+.. list-table:: Bus stage regions of cup_top_s
+   :header-rows: 1
+
+   * - stage
+     - flops
+     - region (um)
+     - size (um)
+   * - first, from fsw_in
+     - 256
+     - (732.48, 1409.94) to (977.28, 1549.80)
+     - 244.8 x 139.86
+   * - second, to fsw_out
+     - 256
+     - (732.48, 672.84) to (977.28, 812.70)
+     - 244.8 x 139.86
+
+The channel then holds the bus, its two stage regions and the wires between
+the bands and the middle gap, and little else. The logic that cup_top placed
+in the channel between its stages, the densest area of that die, goes to the
+middle gap and the bands, whose east halves cup_top left nearly empty.
+
+The four macro rows leave 658.48 um of height for band A, the middle gap and
+band B. That height is not split equally. BAND_HEIGHTS in the level's
+settings gives the three heights, chosen from the density by region of a
+trial placement, and the floorplan puts the two inner macro rows on the
+nearest row of sites. The middle gap is the largest, because it takes
+cup_blend, the release buffer and cup_regs.
+
+.. list-table:: Heights between the macro rows
+   :header-rows: 1
+
+   * - part
+     - BAND_HEIGHTS (um)
+     - on whole rows (um)
+     - contents
+   * - band A
+     - 195
+     - 193.16
+     - current-field and luma readers, cup_vinterp, cup_detect
+   * - middle gap
+     - 270
+     - 272.35
+     - cup_blend, the release buffer, cup_regs, the output skid
+   * - band B
+     - 193.48
+     - 192.97
+     - previous-field readers, cup_mcfetch
+
+Pins
+~~~~
+
+The pins keep cup_top's edges and bit order, but their positions come from
+cup_top_s's own floorplan and are not scaled from cup_top. Each group on the
+west and east edges lies between the halos of the macros beside it:
+
+.. list-table:: Pin groups of cup_top_s
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - cur_*
+     - west
+     - within band A
+   * - prv_*, vec_*
+     - west
+     - within band B
+   * - reg_*, clk_*, rst_*, scan_en, scan_mode, scan_in
+     - west
+     - within the middle gap
+   * - out_* (out_tready included), scan_out
+     - east
+     - within the middle gap
+   * - fsw_in
+     - north
+     - over the channel at the bus pitch, bit 0 westmost
+   * - fsw_out
+     - south
+     - at the x position of the same bit of fsw_in
+
+The table "Pin order of cup_top_s" is generated from the level's database,
+and the floorplan check holds the layout to it.
+
+Crossings
+~~~~~~~~~
+
+Revision B adds DETECT_MODE's holding register, regs.hold_mode, on clk_reg.
+It crosses to clk_video as the configuration's holding register regs.config_hold
+does. It is loaded with the configuration and stays still while its request
+is in flight, and the video side loads its pending copy only when the
+synchronised request enables it. cup_top_s builds the register from the RTL,
+so its constraints name it directly in both modes, as regs.config_hold is
+named: one clk_video period with clock latency ignored, and no hold check
+(constraints/cup_top_s.sdc). The sign-off configuration lists it as a
+qualified crossing by its register name. The spare-flop names of cup_top_fix
+do not apply.
+
+Kit
+~~~
+
+The revised kit of the rule revision (section Engineering change for the rule
+revision) applies from synthesis on. The banned drive-1 flops and delay cells
+are dont_use in its Liberty and in the level's settings, so synthesis, scan
+insertion, clock-tree synthesis and every repair leave them out, and the scan
+flop is sg13g2_sdfrbpq_2. Extraction and the flow's parasitics estimates
+carry the 8% higher capacitance of Metal2 to Metal5. Flops get no free site
+beside them, because no ECO level follows this base.
+
+Spare cells
+~~~~~~~~~~~
+
+cup_top_s carries spare islands of the kind given in section Spare cells,
+placed in two passes. The first pass places them after global placement, as
+in cup_top. The second runs after the repair stage and puts an island beside
+every cell that is more than 200 um from a free flop, mux2 and NAND2. The
+flops of those islands are clocked from a new leaf of the nearest clock tree,
+and the design is timed again before the final stage.
+
+The islands beside the register port hold at least the decode that revision B
+needed there, seven NOR2, five NAND2 and three AOI21 or OAI21 within 150 um of
+the port's taps (section Metal-only change for revision B). Islands keep their
+ties and clocks, and no other net is routed over a spare's input pin, so that
+a later metal-only change reaches every pin without moving a held net. On the
+final database no cell may be more than 200 um from a free flop, mux2 and
+NAND2, and the spare report fails above that. The number of islands and the
+worst distance are taken from the release run, not set here.
+
+Integration
+~~~~~~~~~~~
+
+For the converter, cup_top_s is revision B. It has the ports, registers,
+function and IDENTITY value of cup_top_fix and keeps the module name cup_top.
+The outline, the pin positions along each edge and the supply grid's stripe
+count follow the smaller die, and the timing models, parasitics and power are
+those of the new layout. No metal-only change level follows cup_top_s. Its
+integration notes are generated from its database.
