@@ -232,3 +232,86 @@ metal-only change of revision B. The rows keep the numbers of that reading.
        and checks the configuration against the database.
      - make fix-checks with its two bad cases; cup_top_fix's crossings item
        (run r12)
+
+Small-outline derivative
+------------------------
+
+The plan for release 1.2 was read once, before design work, for the
+small-outline derivative cup_top_s. Rows 15 and 16 belong to the fix stage,
+so these rows start at 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 17
+     - The plan gave a channel of about 300 um and kept wider arrangements in
+       reserve. Between the halos the channel is 278.62 um, and at a bus pitch
+       of 0.96 um the stage regions take 244.8 um of it. The logic that
+       cup_top placed between its stages, the densest area of its die, no
+       longer fits there. Both macro columns already touch the core edges,
+       and turned macros need 2,742 um of height.
+     - high
+     - The channel holds the bus, its stage regions and wires passing
+       through, and its logic moves to the middle gap and the bands. The
+       outline is frozen only after a trial placement and global route of
+       the revision B netlist with no overflow on Metal2 to Metal4 and a
+       density of at most about 60% in each region.
+     - the trial placement and global route, with density by region and
+       overflow by layer in the record of run s1; the channel
+       and bus_pitch items of the floorplan check of cup_top_s
+       (scripts/check_floorplan.tcl) with the bad cases of
+       tests/cases/floorplan_s_bad.sh
+   * - 18
+     - The plan's bands of 160 um do not fit an equal split of the 658.48 um
+       that the macro rows leave (about 219.5 um each), and with equal gaps
+       the middle gap and the channel beside it would be placed at about 74%
+       density.
+     - medium
+     - BAND_HEIGHTS in flow/cup_top_s.mk sets band A, the middle gap and
+       band B, chosen from the trial's density by region, with the middle
+       gap the largest.
+     - the trial's density by region (run s1); the bands item of
+       the floorplan check, with the bad case of swapped heights
+   * - 19
+     - Revision B's regs.hold_mode crosses from clk_reg to clk_video, but
+       only the fix level's own constraints bound it. Built from the RTL,
+       cup_top_s would time it as a synchronous path, with a window of
+       0.24 ns against 0.296 ns of uncertainty, and the crossing would be
+       listed nowhere.
+     - high
+     - constraints/cup_top_s.sdc bounds regs.hold_mode by name in both
+       modes, as regs.config_hold is bounded, and signoff/cup_top_s.toml
+       lists it as a qualified crossing by its register name.
+     - the sign-off of cup_top_s with --early on its synthesized netlist
+       in CI; the timing and crossings checks of its full sign-off run
+   * - 20
+     - Pins scaled from cup_top land beside macros. Bus bits 0 to 31 and 224
+       to 255 fall over C0 and C2, about 40 cur pins beside C1 and every prv
+       and vec pin beside P0, at a pitch of 1.66 um that is off the track
+       grid.
+     - medium
+     - Pins are placed from cup_top_s's own floorplan (flow/floorplan.tcl),
+       each west and east group within its band and fsw at 0.96 um centred
+       on the channel. The pin-order table (Pin order of cup_top_s) and the
+       integration notes are generated from the level's database.
+     - the pins_* items of the floorplan check, with the bad case
+       pin_beside_macro; the pin-order comparison against the generated
+       table
+   * - 21
+     - Islands placed at placement with a reach of 180 um left 33 cells of
+       cup_top beyond 200 um (worst 291.7 um in run r11), so the same
+       method fails the derivative's reach target. "Spare inputs free of
+       base routes" can be read as leaving the inputs floating.
+     - medium
+     - A second island pass after repair covers every cell beyond 200 um,
+       with its flops on a new leaf of the nearest tree and timing redone.
+       Islands keep their ties and clocks, and no other net is routed over a
+       spare's input pin.
+     - the spare report on cup_top_s's final database, which fails above
+       200 um, with its own checks and bad cases
