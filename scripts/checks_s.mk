@@ -1,5 +1,5 @@
 # checks of cup_top_s with their bad cases, included by the Makefile
-.PHONY: banned-s floorplan-s floorplan-check-s
+.PHONY: banned-s floorplan-s floorplan-check-s integration-s integration-notes-s
 
 # banned cells on every database that the level saves
 banned-s: final-s
@@ -16,3 +16,16 @@ floorplan-check-s:
 	CHECK_DESIGN=$(BUILD)/5_place.odb CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	rm -rf $(BUILD)/floorplan_bad
 	tests/cases/floorplan_s_bad.sh $(BUILD) $(BUILD)/floorplan_bad
+
+# integration notes from the level's final database, or INTEGRATION_DB; the
+# notes are committed, so the target rewrites doc/integration_s.rst
+INTEGRATION_DB = $(BUILD)/final/$(DESIGN_NAME).odb
+
+integration-s: final-s
+	$(LEVEL_S) integration-notes-s
+
+integration-notes-s:
+	$(if $(filter cup_top_s,$(LEVEL)),,$(error integration-notes-s runs with LEVEL=cup_top_s))
+	CHECK_DESIGN=$(INTEGRATION_DB) INTEGRATION_NOTES=doc/integration_s.rst $(OPENROAD) scripts/integration_s.tcl
+	rm -rf $(BUILD)/integration_bad
+	tests/cases/integration_s_bad.sh $(INTEGRATION_DB) $(BUILD)/integration_bad

@@ -43,22 +43,13 @@ if ! CHECK_FLOORPLAN=$floorplan BAD_DB=$out/extra_macros.odb "${openroad[@]}" \
 fi
 
 # expect NAME PATTERN [VARIABLE=VALUE...]: the check must fail with PATTERN
+source "$root/tests/cases/refuses.sh"
 expect() {
   local name=$1 pattern=$2
   shift 2
-  if env CHECK_DESIGN="$placed" CHECK_FLOORPLAN="$floorplan" "$@" \
-    "${openroad[@]}" "$root/scripts/check_floorplan.tcl" > "$out/$name.log" 2>&1; then
-    echo "FAIL floorplan_s_bad: $name passed the floorplan check"
-    failures=$((failures + 1))
-  elif ! grep -Eq "$pattern" "$out/$name.log"; then
-    echo "FAIL floorplan_s_bad: $name failed without the expected line"
-    grep -E '^FAIL ' "$out/$name.log" | sed 's/^/  /'
-    tail -n 3 "$out/$name.log" | sed 's/^/  /'
-    failures=$((failures + 1))
-  else
-    echo "pass floorplan_s_bad: $name fails"
-    grep -E '^FAIL ' "$out/$name.log" | cut -c 1-300 | sed 's/^/  /'
-  fi
+  refuses "floorplan_s_bad: $name" "$pattern" "$out/$name.log" \
+    env CHECK_DESIGN="$placed" CHECK_FLOORPLAN="$floorplan" "$@" "${openroad[@]}" "$root/scripts/check_floorplan.tcl" \
+    || failures=$((failures + 1))
 }
 
 expect pin_beside_macro '^FAIL pins_west_upper: .*cur_tdata\[0\] on the left edge at [0-9.]+ beside C1' \
