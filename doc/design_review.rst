@@ -263,7 +263,7 @@ so these rows start at 17.
        the revision B netlist with no overflow on Metal2 to Metal4 and a
        density of at most about 60% in each region.
      - the trial placement and global route, with density by region and
-       overflow by layer in the record of run s1; the channel
+       overflow by layer in the record of run t1; the channel
        and bus_pitch items of the floorplan check of cup_top_s
        (scripts/check_floorplan.tcl) with the bad cases of
        tests/cases/floorplan_s_bad.sh
@@ -276,7 +276,7 @@ so these rows start at 17.
      - BAND_HEIGHTS in flow/cup_top_s.mk sets band A, the middle gap and
        band B, chosen from the trial's density by region, with the middle
        gap the largest.
-     - the trial's density by region (run s1); the bands item of
+     - the trial's density by region (run t1); the bands item of
        the floorplan check, with the bad case of swapped heights
    * - 19
      - Revision B's regs.hold_mode crosses from clk_reg to clk_video, but

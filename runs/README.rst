@@ -157,3 +157,14 @@ own parasitics estimates.
      - 0
      - 537,986, 545,113 and 545,113
      - r12_release.rst
+   * - t1
+     - edb6790
+     - trial of cup_top_s's outline: placement and global route of revision
+       B on the revised kit; density at most 52.1% a region, outline frozen
+     - -0.444 (global routes, after repair_design)
+     - -1.36
+     - not judged (ideal clocks)
+     - 0
+     - not run
+     - 474,250
+     - t1_trial.rst
