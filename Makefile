@@ -51,7 +51,7 @@ pdn: scan
 
 place: pdn
 	@$(STAGE) 5_place $(BUILD)/5_place.odb \
-	  $(BUILD)/4_pdn.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl $(FLOW_COMMON) \
+	  $(BUILD)/4_pdn.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/spare_island.tcl $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/place.tcl
 
 clean:
@@ -235,6 +235,18 @@ signoff-fix: fix-checks
 .PHONY: place-s trial-s final-s
 S_BUILD = $(PROJECT_DIR)/build/cup_top_s
 LEVEL_S = $(MAKE) --no-print-directory LEVEL=cup_top_s
+
+# the spare report on the level's final database, with its port item and no
+# pending row, and its bad cases
+.PHONY: spare-checks spares-s
+spare-checks: final
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb SPARE_TABLE=$(BUILD)/spares.rst $(OPENROAD) scripts/spares.tcl
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/spares_port_bad.odb $(OPENROAD) tests/cases/spares_port_bad.tcl
+	! CHECK_DESIGN=$(BUILD)/spares_port_bad.odb $(OPENROAD) scripts/spares.tcl > $(BUILD)/spares_port_bad.log
+	grep '^FAIL port: .* 0 sg13g2_nor2_1 ' $(BUILD)/spares_port_bad.log
+
+spares-s: revb eco-kit
+	$(LEVEL_S) spare-checks
 
 place-s: revb eco-kit
 	$(LEVEL_S) place

@@ -41,3 +41,12 @@ export FLOP_PADDING_SITES = 0
 
 # files that the level's stages read beyond the block's
 LEVEL_INPUTS = $(PROJECT_DIR)/flow/cup_top_s.mk $(SDC_EXTRA) $(ECO_KIT)/manifest.txt
+
+# Spare islands at the register port hold the decode that revision B needed
+# there, clocked from clk_reg: at least these gates within SPARE_PORT_REACH um
+# of the buffers of the port's pins. The reach target of 200 um holds here,
+# so no row of signoff/pending excuses the spare report.
+export SPARE_PORT = reg_req reg_we reg_ack reg_addr* reg_wdata*
+export SPARE_PORT_CELLS = sg13g2_nor2_1 7 sg13g2_nand2_1 5 sg13g2_a21oi_1|sg13g2_o21ai_1 3
+export SPARE_PORT_REACH = 150
+export SPARE_READ_PENDING = 0

@@ -5,10 +5,13 @@ set failed 0
 set open 0
 
 # Items that signoff/pending lists as spare_NAME are still run and printed,
-# but a miss there is open rather than failed.
+# but a miss there is open rather than failed. SPARE_READ_PENDING=0 leaves the
+# rows out, for a level that meets every item.
 set pending {}
 set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
-if { [file readable $pending_file] } {
+if { [info exists ::env(SPARE_READ_PENDING)] && $::env(SPARE_READ_PENDING) == 0 } {
+  puts "pending: rows of $pending_file not read"
+} elseif { [file readable $pending_file] } {
   set channel [open $pending_file]
   foreach line [split [read $channel] \n] {
     if { [regexp {^spare_(\S+)\s+(.*)$} $line match name reason] } {
@@ -367,6 +370,64 @@ if { $used_count == 0 } {
   item complete_islands [expr { $complete_share >= 75.0 }] \
     [format "%d of %d islands (%.0f%%, at least 75) keep a free flop, mux2 and NAND2" \
       $complete [dict size $members] $complete_share]
+}
+
+# Free decode gates at the register port, within SPARE_PORT_REACH of the
+# nearest buffer on a pin of SPARE_PORT, against the minimum of each group
+# of SPARE_PORT_CELLS.
+if { ![info exists ::env(SPARE_PORT)] } {
+  puts "port: not checked, SPARE_PORT names no register port at this level"
+} else {
+  set taps {}
+  set port_pins 0
+  foreach bterm [$block getBTerms] {
+    set patterns [lmap pattern $::env(SPARE_PORT) { if { [string match $pattern [$bterm getName]] } { set pattern } else { continue } }]
+    if { [llength $patterns] == 0 } {
+      continue
+    }
+    incr port_pins
+    set net [$bterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [regexp {^sg13g2_buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]] } {
+        lappend taps [centre [$iterm getInst]]
+      }
+    }
+  }
+  set port_reach [expr { [info exists ::env(SPARE_PORT_REACH)] ? $::env(SPARE_PORT_REACH) : "" }]
+  set groups [expr { [info exists ::env(SPARE_PORT_CELLS)] ? $::env(SPARE_PORT_CELLS) : "" }]
+  if { [llength $taps] == 0 || ![string is double -strict $port_reach] || [llength $groups] == 0 || [llength $groups] % 2 } {
+    item port 0 "[llength $taps] buffers on $port_pins pins of $::env(SPARE_PORT), SPARE_PORT_REACH '$port_reach', SPARE_PORT_CELLS '$groups'"
+  } else {
+    set limit [expr { $port_reach * [$block getDbUnitsPerMicron] }]
+    set short 0
+    set counts_text {}
+    foreach {masters minimum} $groups {
+      set near 0
+      dict for {island contents} $members {
+        dict for {role inst} $contents {
+          if { [[$inst getMaster] getName] ni [split $masters |] || [dict get $used [$inst getName]] } {
+            continue
+          }
+          lassign [centre $inst] x y
+          foreach tap $taps {
+            if { hypot([lindex $tap 0] - $x, [lindex $tap 1] - $y) <= $limit } {
+              incr near
+              break
+            }
+          }
+        }
+      }
+      if { ![string is integer -strict $minimum] || $near < $minimum } {
+        incr short
+      }
+      lappend counts_text "$near $masters (at least $minimum)"
+    }
+    item port [expr { $short == 0 }] "free within $port_reach um of the [llength $taps] buffers on\
+      $port_pins pins of the register port: [join $counts_text {, }]"
+  }
 }
 
 # Gates and ties stay dont_touch while tied off, so that no optimisation
