@@ -111,9 +111,9 @@ proc routing_setup { } {
   set_wire_rc -clock -layer Metal4
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock Metal4-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # a buffer on net that takes over the given loads, placed at x y

@@ -40,6 +40,12 @@ export CORE_AREA = 10.08 11.34 1699.68 2211.30
 # B, from the trial placement (runs/), the middle gap the largest
 export BAND_HEIGHTS = 195 270 193.48
 
+# Global routing keeps 55% of Metal2 and 10% of Metal4 free, against 65% and
+# 15% in cup_top: the channel carries the bus on every second Metal4 track and
+# every net between the bands and the middle gap, and with the stock shares
+# the cells after the tree left 23 overflows there, below the first bus stage
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.5 Metal4 0.1 Metal5 0.15
+
 # No ECO follows this base, so flops take no spare site for a drive-2 swap
 export FLOP_PADDING_SITES = 0
 

@@ -19,7 +19,7 @@ floorplan-check-s:
 
 # every check of cup_top_s on its final database, then its sign-off
 .PHONY: checks-s signoff-s targets-s
-checks-s: banned-s floorplan-s targets-s
+checks-s: banned-s floorplan-s targets-s integration-s
 	scripts/xcheck/run.sh --design eco/revb/design.json --layout $(S_BUILD)/final/$(DESIGN_NAME).v
 	scripts/scan/run.sh --db $(S_BUILD)/final/$(DESIGN_NAME).odb
 
@@ -33,15 +33,20 @@ targets-check-s:
 signoff-s: checks-s
 	$(SIGNOFF_RUN) signoff/cup_top_s.toml $(SIGNOFF_FLAGS)
 
-# integration notes from the level's final database, or INTEGRATION_DB; the
-# notes are committed, so the target rewrites doc/integration_s.rst
+# Integration notes from the level's final database, or INTEGRATION_DB. The
+# committed doc/integration_s.rst must equal what the build writes, below its
+# first line, which names the database; INTEGRATION_NOTES=doc/integration_s.rst
+# rewrites it.
 INTEGRATION_DB = $(BUILD)/final/$(DESIGN_NAME).odb
+INTEGRATION_NOTES = $(BUILD)/integration_s.rst
 
 integration-s: final-s
 	$(LEVEL_S) integration-notes-s
 
 integration-notes-s:
 	$(if $(filter cup_top_s,$(LEVEL)),,$(error integration-notes-s runs with LEVEL=cup_top_s))
-	CHECK_DESIGN=$(INTEGRATION_DB) INTEGRATION_NOTES=doc/integration_s.rst $(OPENROAD) scripts/integration_s.tcl
+	CHECK_DESIGN=$(INTEGRATION_DB) INTEGRATION_NOTES=$(INTEGRATION_NOTES) $(OPENROAD) scripts/integration_s.tcl
+	tail -n +2 $(INTEGRATION_NOTES) > $(BUILD)/integration_s.body
+	tail -n +2 doc/integration_s.rst | diff -u - $(BUILD)/integration_s.body
 	rm -rf $(BUILD)/integration_bad
 	tests/cases/integration_s_bad.sh $(INTEGRATION_DB) $(BUILD)/integration_bad
