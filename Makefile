@@ -153,12 +153,20 @@ signoff-eco: eco-checks
 .PHONY: handoff
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 
-handoff: final eco fix
+handoff: final eco fix final-s
 	flow/handoff.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME)
 	flow/handoff.sh $(ECO_BUILD)/final $(HANDOFF_DIR)/cup_top_eco $(ECO_KIT)
 	flow/handoff.sh $(FIX_BUILD)/final $(HANDOFF_DIR)/cup_top_fix $(ECO_KIT)
+	$(LEVEL_S) handoff-level-s
 	rm -rf $(PROJECT_DIR)/build/handoff_damaged
 	tests/cases/handoff_damaged.sh $(BUILD)/final $(HANDOFF_DIR)/$(DESIGN_NAME) $(PROJECT_DIR)/build/handoff_damaged
+
+# cup_top_s's views, under its own settings: the revised kit and its extra
+# constraints, which the level's SDC copies carry
+.PHONY: handoff-level-s
+handoff-level-s:
+	$(if $(filter cup_top_s,$(LEVEL)),,$(error handoff-level-s runs with LEVEL=cup_top_s))
+	flow/handoff.sh $(BUILD)/final $(HANDOFF_DIR)/cup_top_s
 
 # the rule revision: a revised kit built from the installed one, and the
 # ECO level cup_top_eco on the frozen routed database

@@ -103,7 +103,7 @@ copy_views() {
   cp -v "$final/$design.slow.spef" "$out/$design.slow.spef"
   cp -v "$final/$design.fast.spef" "$out/$design.fast.spef"
   for mode in func shift; do
-    cp -v "$root/constraints/$design.$mode.sdc" "$out/$design.$mode.sdc"
+    cat "$root/constraints/$design.$mode.sdc" ${SDC_EXTRA:-} > "$out/$design.$mode.sdc"
   done
 }
 step copies copy_views
@@ -112,12 +112,12 @@ step copies copy_views
 # set_load. A driving cell on the clock port is counted into every arc, and
 # the set_load would be added to the load of each output table.
 model_constraints() {
-  if grep -E '^\s*set_(driving_cell|load)\b.*\\$' "$root/constraints/$design.func.sdc"; then
+  if grep -E '^\s*set_(driving_cell|load)\b.*\\$' "$out/$design.func.sdc"; then
     echo "a set_driving_cell or set_load runs on over several lines"
     return 1
   fi
-  grep -v -E '^\s*set_(driving_cell|load)\b' "$root/constraints/$design.func.sdc" > "$run/$design.func.model.sdc"
-  diff "$root/constraints/$design.func.sdc" "$run/$design.func.model.sdc" || true
+  grep -v -E '^\s*set_(driving_cell|load)\b' "$out/$design.func.sdc" > "$run/$design.func.model.sdc"
+  diff "$out/$design.func.sdc" "$run/$design.func.model.sdc" || true
 }
 step model_constraints model_constraints
 export HANDOFF_SDC=$run/$design.func.model.sdc
