@@ -7,8 +7,9 @@ banned-s: final-s
 	rm -rf $(S_BUILD)/banned_bad
 	tests/cases/banned_build_bad.sh $(S_BUILD)/2_floorplan.odb $(S_BUILD)/banned_bad
 
-# floorplan and pin order of the placed design, under the level's settings
-floorplan-s: place-s
+# floorplan and pin order of the placed design, under the level's settings,
+# after the whole level is built, so that no two makes build its stages at once
+floorplan-s: final-s
 	$(LEVEL_S) floorplan-check-s
 
 floorplan-check-s:
@@ -21,7 +22,8 @@ floorplan-check-s:
 .PHONY: checks-s signoff-s targets-s
 checks-s: banned-s floorplan-s targets-s integration-s
 	scripts/xcheck/run.sh --design eco/revb/design.json --layout $(S_BUILD)/final/$(DESIGN_NAME).v
-	scripts/scan/run.sh --db $(S_BUILD)/final/$(DESIGN_NAME).odb
+	scripts/scan/run.sh --db $(S_BUILD)/final/$(DESIGN_NAME).odb --chains $(S_BUILD)/reports/scan_chains.txt
+	scripts/scan/run.sh --db $(S_BUILD)/6_stitch.odb --chains $(S_BUILD)/reports/scan_chains.txt --bad
 
 targets-s: final-s
 	$(LEVEL_S) targets-check-s

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# usage: scripts/scan/run.sh [--db FILE] [--bad]
+# usage: scripts/scan/run.sh [--db FILE] [--chains FILE] [--bad]
+# The chain list defaults to the one that cup_top's stitch stage wrote, which
+# the ECO and fix levels share; cup_top_s names its own with --chains.
 
 set -u
 
@@ -16,10 +18,15 @@ build=$root/build/cup_top
 database=$build/final/cup_top.odb
 [ -f "$database" ] || database=$build/6_stitch.odb
 mode=good
+chains=
 while [ $# -gt 0 ]; do
   case $1 in
     --db)
       database=$(realpath -e "${2:-}" 2>/dev/null) || give_up "database: no file at '${2:-}'"
+      shift 2
+      ;;
+    --chains)
+      chains=$(realpath -e "${2:-}" 2>/dev/null) || give_up "chain list: no file at '${2:-}'"
       shift 2
       ;;
     --bad)
@@ -27,7 +34,7 @@ while [ $# -gt 0 ]; do
       shift
       ;;
     *)
-      echo "usage: $0 [--db FILE] [--bad]"
+      echo "usage: $0 [--db FILE] [--chains FILE] [--bad]"
       exit 2
       ;;
   esac
@@ -39,7 +46,7 @@ case $threads in
   *) give_up "SCAN_THREADS must be 1 to 4, not '$threads'" ;;
 esac
 
-chains=$build/reports/scan_chains.txt
+chains=${chains:-$build/reports/scan_chains.txt}
 [ -r "$database" ] || give_up "database: $database is missing"
 [ -r "$chains" ] || give_up "chain list: $chains is missing"
 echo "database $database"
