@@ -46,6 +46,11 @@ export BAND_HEIGHTS = 195 270 193.48
 # the cells after the tree left 23 overflows there, below the first bus stage
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.5 Metal4 0.1 Metal5 0.15
 
+# The repair stage's clock-slew buffers serve loads within 100 um of each
+# other; one buffer for a leaf that reaches from band B to band A left three
+# clock pins at 231 ps (typical corner) in the first build of this level
+export CLOCK_SLEW_GROUP = 100
+
 # No ECO follows this base, so flops take no spare site for a drive-2 swap
 export FLOP_PADDING_SITES = 0
 

@@ -173,23 +173,42 @@ global_route -start_incremental
 # behind it arrive about 0.1 ns later, which timing repair then sees.
 set clock_buffer [$db findMaster sg13g2_buf_8]
 set clock_fixes 0
+
+# Where CLOCK_SLEW_GROUP is set, a net's loads go into groups, each within
+# that many um of its first load, and each group gets its own buffer: a leaf
+# of the small outline's macro tree can hold registers of band A and band B,
+# and one buffer between them drives the whole span again.
+set group_reach [expr { [info exists ::env(CLOCK_SLEW_GROUP)] ? [dbu $::env(CLOCK_SLEW_GROUP)] : -1 }]
 dict for {net_name loads} [clock_slews 0.14] {
   set net [$block findNet $net_name]
-  set xs {}
-  set ys {}
+  set groups {}
   foreach load $loads {
     set box [[[lindex $load 0] getInst] getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    lappend xs $x
-    lappend ys $y
+    set joined 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index 0] first_x first_y
+      if { $group_reach < 0 || abs($x - $first_x) + abs($y - $first_y) <= $group_reach } {
+        lset groups $index end+1 [list $x $y [lindex $load 0]]
+        set joined 1
+        break
+      }
+    }
+    if { !$joined } {
+      lappend groups [list [list $x $y [lindex $load 0]]]
+    }
   }
-  set name clock_slew_$clock_fixes
-  set buffer [buffer_loads $clock_buffer $net $name [lmap load $loads { lindex $load 0 }] \
-    [expr { round([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { round([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
-  [[$buffer findITerm X] getNet] setSigType CLOCK
-  puts $summary "clock slew: [llength $loads] pins of $net_name behind $name"
-  incr clock_fixes
+  foreach group $groups {
+    set xs [lmap member $group { lindex $member 0 }]
+    set ys [lmap member $group { lindex $member 1 }]
+    set name clock_slew_$clock_fixes
+    set buffer [buffer_loads $clock_buffer $net $name [lmap member $group { lindex $member 2 }] \
+      [expr { round([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { round([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts $summary "clock slew: [llength $group] pins of $net_name behind $name"
+    incr clock_fixes
+  }
 }
 
 set antenna_fixes 0
