@@ -18,9 +18,28 @@ floorplan-check-s:
 	rm -rf $(BUILD)/floorplan_bad
 	tests/cases/floorplan_s_bad.sh $(BUILD) $(BUILD)/floorplan_bad
 
+# spare islands on the final database: the report with its port and reach
+# items and no pending row, the pin check, and their bad cases
+.PHONY: spares-s spare-checks-s
+spares-s: final-s
+	$(LEVEL_S) spare-checks-s
+
+spare-checks-s:
+	$(if $(filter cup_top_s,$(LEVEL)),,$(error spare-checks-s runs with LEVEL=cup_top_s))
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb SPARE_TABLE=$(BUILD)/spares.rst $(OPENROAD) scripts/spares.tcl
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/spare_pins.tcl
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl
+	! CHECK_DESIGN=$(BUILD)/spares_bad.odb $(OPENROAD) scripts/spares.tcl > $(BUILD)/spares_bad.log
+	grep '^FAIL distance: ' $(BUILD)/spares_bad.log
+	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/spares_port_bad.odb $(OPENROAD) tests/cases/spares_port_bad.tcl
+	! CHECK_DESIGN=$(BUILD)/spares_port_bad.odb $(OPENROAD) scripts/spares.tcl > $(BUILD)/spares_port_bad.log
+	grep '^FAIL port: .* 0 sg13g2_nor2_1 ' $(BUILD)/spares_port_bad.log
+	rm -rf $(BUILD)/spare_pins_bad
+	tests/cases/spare_pins_bad.sh $(BUILD)/final/$(DESIGN_NAME).odb $(BUILD)/spare_pins_bad
+
 # every check of cup_top_s on its final database, then its sign-off
 .PHONY: checks-s signoff-s targets-s
-checks-s: banned-s floorplan-s targets-s integration-s
+checks-s: banned-s floorplan-s targets-s integration-s spares-s
 	scripts/xcheck/run.sh --design eco/revb/design.json --layout $(S_BUILD)/final/$(DESIGN_NAME).v
 	scripts/scan/run.sh --db $(S_BUILD)/final/$(DESIGN_NAME).odb --chains $(S_BUILD)/reports/scan_chains.txt
 	scripts/scan/run.sh --db $(S_BUILD)/6_stitch.odb --chains $(S_BUILD)/reports/scan_chains.txt --bad
