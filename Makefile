@@ -14,11 +14,13 @@ FLOW_COMMON = flow/config.mk flow/common.tcl flow/stage.sh $(LEVEL_INPUTS)
 # pass of spare islands after repair
 ifeq ($(LEVEL),cup_top_s)
 FINAL_START = $(BUILD)/9_spares.odb
+FINAL_AFTER = spares_late
 else
 FINAL_START = $(BUILD)/9_repair.odb
+FINAL_AFTER = repair
 endif
 
-.PHONY: all synth floorplan scan pdn place stitch cts route repair final clean
+.PHONY: all synth floorplan scan pdn place stitch cts route repair spares_late final clean
 .PHONY: do-synth
 
 all: final
@@ -85,7 +87,14 @@ repair: route
 	@$(STAGE) 9_repair $(BUILD)/9_repair.odb \
 	  $(BUILD)/8_route.odb $(SDC_FILE) flow/repair.tcl flow/extract.tcl flow/extract_apart.tcl $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/repair.tcl
-final: repair
+
+spares_late: repair
+	@$(STAGE) 9_spares $(BUILD)/9_spares.odb \
+	  $(BUILD)/9_repair.odb $(SDC_FILE) flow/spares_late.tcl flow/spares_clear.tcl flow/spare_island.tcl \
+	  flow/extract.tcl flow/extract_apart.tcl scripts/spares.tcl scripts/spare_pins.tcl scripts/wire_boxes.tcl $(FLOW_COMMON) \
+	  -- $(OPENROAD) flow/spares_late.tcl
+
+final: $(FINAL_AFTER)
 	@FINAL_START=$(FINAL_START) $(STAGE) 10_final $(BUILD)/final/$(DESIGN_NAME).gds \
 	  $(FINAL_START) $(SDC_FILE) flow/finish.tcl flow/extract.tcl flow/stream.py flow/picture.py $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/finish.tcl
@@ -251,18 +260,6 @@ signoff-fix: fix-checks
 .PHONY: place-s trial-s final-s
 S_BUILD = $(PROJECT_DIR)/build/cup_top_s
 LEVEL_S = $(MAKE) --no-print-directory LEVEL=cup_top_s
-
-# the spare report on the level's final database, with its port item and no
-# pending row, and its bad cases
-.PHONY: spare-checks spares-s
-spare-checks: final
-	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb SPARE_TABLE=$(BUILD)/spares.rst $(OPENROAD) scripts/spares.tcl
-	CHECK_DESIGN=$(BUILD)/final/$(DESIGN_NAME).odb BAD_DB=$(BUILD)/spares_port_bad.odb $(OPENROAD) tests/cases/spares_port_bad.tcl
-	! CHECK_DESIGN=$(BUILD)/spares_port_bad.odb $(OPENROAD) scripts/spares.tcl > $(BUILD)/spares_port_bad.log
-	grep '^FAIL port: .* 0 sg13g2_nor2_1 ' $(BUILD)/spares_port_bad.log
-
-spares-s: revb eco-kit
-	$(LEVEL_S) spare-checks
 
 place-s: revb eco-kit
 	$(LEVEL_S) place

@@ -327,6 +327,7 @@ set worst_cell ""
 set worst_island ""
 set target [expr { 200.0 * [$block getDbUnitsPerMicron] }]
 set beyond 0
+set beyond_cells {}
 foreach {name x y} $cells {
   set best 1e18
   set best_island ""
@@ -346,6 +347,7 @@ foreach {name x y} $cells {
   }
   if { $best > $target } {
     incr beyond
+    lappend beyond_cells [list $name $x $y [format %.1f [um $block $best]]]
   }
   if { $best > $worst } {
     set worst $best
@@ -370,6 +372,21 @@ if { $used_count == 0 } {
   item complete_islands [expr { $complete_share >= 75.0 }] \
     [format "%d of %d islands (%.0f%%, at least 75) keep a free flop, mux2 and NAND2" \
       $complete [dict size $members] $complete_share]
+}
+
+# cells beyond the target, for the second pass of islands
+if { [info exists ::env(SPARE_BEYOND)] } {
+  if { [catch {
+    set channel [open $::env(SPARE_BEYOND) w]
+    foreach cell $beyond_cells {
+      puts $channel $cell
+    }
+    close $channel
+  } message] } {
+    item beyond 0 "$::env(SPARE_BEYOND) not written: $message"
+  } else {
+    puts "beyond: [llength $beyond_cells] cells beyond 200 um written to $::env(SPARE_BEYOND)"
+  }
 }
 
 # Free decode gates at the register port, within SPARE_PORT_REACH of the
