@@ -998,6 +998,49 @@ final database no cell may be more than 200 um from a free flop, mux2 and
 NAND2, and the spare report fails above that. The number of islands and the
 worst distance are taken from the release run, not set here.
 
+The port islands are placed first. Each island holds one NOR2, one NAND2 and
+one each of AOI21 and OAI21, so the minimum takes seven islands. They are
+anchored on the logic cells nearest the port's buffers (the input buffers of
+reg_req, reg_we, reg_addr and reg_wdata and the output buffer of reg_ack), at
+least 30 um apart, and their flops take clk_reg. The reach pass then counts
+them as placed islands. The level's settings give the port
+(``SPARE_PORT``), the minimum (``SPARE_PORT_CELLS``) and the reach
+(``SPARE_PORT_REACH``), and the spare report counts the free gates within
+that reach of the nearest buffer.
+
+The second pass is a stage of its own (``spares_late``), which writes
+9_spares.odb for the final stage. The spare report lists the cells of the
+repaired database that are more than 200 um from a free flop, mux2 and NAND2.
+The farthest of them is taken first, its island is anchored on the nearest
+logic cell outside the bus stage regions, and every listed cell within 180 um
+of that anchor is covered by it. The next island goes to the farthest cell
+left. Each island's flops take clk_video from a new sg13g2_buf_8, placed
+beside the nearest pin of the clk_video tree and fed from that pin's net. The tree is followed
+from the port through buffers only, so a leaf never sits behind a clock gate,
+and the new buffer drives the wire to the island, so the tree gains one
+buffer input. Fill is removed, every cell in place is locked while the new
+cells are legalised, and only the new nets and the tree nets that feed a new
+buffer are routed again.
+
+No wire or via of another net may overlap a spare's input pin on the pin's
+layer or the routing layer above it (scripts/spare_pins.tcl). The pin's own
+tie or clock net may. The base is routed without regard to the spares, so the
+stage then takes the wires off every net over a spare pin and routes them
+again round obstructions over all spare input pins on the layer above the
+pin. Each obstruction stays one spacing clear of every shape left in place,
+the pin's own net included, so that the own net keeps its landing and no
+remaining wire breaks a rule against the obstruction. The obstructions are
+removed after that route. Note that the router keeps the design that it read
+first for every later route in a session and does not see obstructions added
+since, so this route runs in a session of its own.
+
+The stage ends with a gate on its extracted result at both corners. It fails,
+and keeps its result as 9_spares_routed.odb, on a negative setup or hold
+slack, a slew or capacitance violation, a clock-pin slew over 0.14 ns at the
+slow corner on a new leaf or a tree net feeding one, a router or antenna
+violation, a spare pin under another net, or any spare report item that is
+not passed.
+
 Integration
 ~~~~~~~~~~~
 
