@@ -132,8 +132,9 @@ SIGNOFF_FLAGS =
 # the jobs that make starts side by side never ask for more threads than the
 # machine has. With -k a level that fails does not stop the others; the
 # verdicts of all four are printed at the end, and make fails unless each is
-# PASS. Recording runs take turns, since each rewrites runs/signoff.csv.
-SIGNOFF_CORES = 4
+# PASS. Recording runs take turns, since each rewrites runs/signoff.csv. A
+# sign-off run of cup_top_s used 4.8 cores on average (90 min of CPU in 19 min).
+SIGNOFF_CORES = 5
 SIGNOFF_RUN = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock build/.record) flow/cores.sh $(SIGNOFF_CORES) signoff run
 LEVELS = cup_top cup_top_eco cup_top_fix cup_top_s
 

@@ -32,9 +32,16 @@ so the views of each carry that name and the chip instantiates the same
 module whichever level it takes. cup_top_fix differs from cup_top_eco at its
 ports only in behaviour: CONTROL[3:2] and IDENTITY.
 
+A fourth level, cup_top_s, is revision B built again from synthesis as a
+full-layer base in a smaller die (1,709.76 x 2,222.64 um) on the revised
+kit. It has cup_top_fix's ports, registers and IDENTITY but its own outline
+and pin positions, which its own notes give ("Integration of cup_top_s",
+generated from its database, with the table "Pin order of cup_top_s").
+
 ``make handoff`` writes the views of each level into a folder of its own,
 build/handoff/cup_top for the frozen design, build/handoff/cup_top_eco for
-the ECO level and build/handoff/cup_top_fix for revision B. It then checks each set against the level's database. The logs
+the ECO level, build/handoff/cup_top_fix for revision B and
+build/handoff/cup_top_s for the small outline. It then checks each set against the level's database. The logs
 of the hand-off and the verdicts of its check stay in the folder run beside
 the views.
 
