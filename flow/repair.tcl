@@ -275,12 +275,12 @@ if { $electrical > 0 } {
   set electrical [electrical_count]
   puts $summary "electrical violations $electrical"
 }
-# A second round on the extracted result, where rerouting took setup below
-# half the margin or the router left an antenna: each such gate gets its
-# buffer, setup and hold are repaired again on the extraction, and only what
-# changed is routed again.
+# A second round on the extracted result, where rerouting took setup or hold
+# below half the margin or the router left an antenna: each such gate gets
+# its buffer, setup and hold are repaired again on the extraction, and only
+# what changed is routed again.
 set antennas [check_antennas -report_file $reports/9_repair_antenna.rpt]
-if { $setup < 0.04 || $antennas > 0 } {
+if { $setup < 0.04 || $hold < 0.04 || $antennas > 0 } {
   set before [cell_states]
   set pins_before [net_states]
   remove_fillers
