@@ -168,7 +168,7 @@ own parasitics estimates.
      - not run
      - 474,250
      - t1_trial.rst
-   * - s1
+   * - t2
      - 2d2f1a0
      - cup_top_s's spare stage and final stage on a copy of its repaired
        database; no island needed, spare pins under other nets 57 to 0
@@ -178,4 +178,4 @@ own parasitics estimates.
      - not run
      - 0
      - 534,664
-     - s1_spares.rst
+     - t2_spares.rst

@@ -1,7 +1,7 @@
-s1: spare islands of cup_top_s
+t2: spare islands of cup_top_s
 ==============================
 
-Run s1 ran the spare stage of cup_top_s (``spares_late``, commit 2d2f1a0)
+Run t2 ran the spare stage of cup_top_s (``spares_late``, commit 2d2f1a0)
 at four threads on a copy of the level's routed and repaired database, then
 the final stage, and then the spare checks of ``make spares-s`` on the final
 database. The repaired database was built before commit 2c61923, which
