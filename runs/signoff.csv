@@ -48,3 +48,19 @@ cup_top_fix,setup_slack_ns,0.188084
 cup_top_fix,synth_cells,24813
 cup_top_fix,timed_endpoints,20076
 cup_top_fix,wire_length_um,2.54933e+06
+cup_top_s,bench_latency_clocks,19
+cup_top_s,bench_line_clocks,960
+cup_top_s,bench_pairs_per_kclk,1000
+cup_top_s,cell_area_um2,534606
+cup_top_s,core_area_um2,3.71705e+06
+cup_top_s,die_area_um2,3.80018e+06
+cup_top_s,excepted_endpoints,810
+cup_top_s,exceptions,23
+cup_top_s,hold_slack_ns,0.065
+cup_top_s,max_delays_ns,17.3952
+cup_top_s,period_ns,9.8765
+cup_top_s,power_mw,76.2113
+cup_top_s,setup_slack_ns,0.118543
+cup_top_s,synth_cells,24813
+cup_top_s,timed_endpoints,20092
+cup_top_s,wire_length_um,2.37122e+06
