@@ -288,8 +288,9 @@ so these rows start at 17.
      - constraints/cup_top_s.sdc bounds regs.hold_mode by name in both
        modes, as regs.config_hold is bounded, and signoff/cup_top_s.toml
        lists it as a qualified crossing by its register name.
-     - the sign-off of cup_top_s with --early on its synthesized netlist
-       in CI; the timing and crossings checks of its full sign-off run
+     - the sign-off of cup_top_s with --early on its placed database in
+       CI; the timing and crossings checks of its full sign-off run (run
+       r13)
    * - 20
      - Pins scaled from cup_top land beside macros. Bus bits 0 to 31 and 224
        to 255 fall over C0 and C2, about 40 cur pins beside C1 and every prv
@@ -314,4 +315,6 @@ so these rows start at 17.
        Islands keep their ties and clocks, and no other net is routed over a
        spare's input pin.
      - the spare report on cup_top_s's final database, which fails above
-       200 um, with its own checks and bad cases
+       200 um and below the port's gate counts, and the spare-pin check,
+       each with its bad cases (make checks-s, run r13); the island path of
+       the second pass ran on a copy of cup_top's database (run t2)

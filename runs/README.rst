@@ -179,3 +179,15 @@ own parasitics estimates.
      - 0
      - 534,664
      - t2_spares.rst
+   * - r13
+     - 08629d8, clean clone
+     - release 1.2: one clean make signoff of four levels in 2 h 02 min 42 s,
+       SIGNOFF PASS at cup_top, cup_top_eco, cup_top_fix and cup_top_s, then
+       make handoff
+     - +0.162, +0.171, +0.167 and +0.131
+     - 0
+     - +0.082, +0.078, +0.079 and +0.060
+     - 0
+     - 0
+     - 538,485, 545,470, 545,470 and 534,705
+     - r13_release.rst
