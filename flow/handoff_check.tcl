@@ -46,9 +46,16 @@ foreach bterm [$block getBTerms] {
 
 # copies
 item gds [same_file $prefix.gds $level/$design.gds] "$design.gds is the level's, [file size $prefix.gds] bytes"
+# a level with extra constraints (SDC_EXTRA) hands them over after the mode's own
+set extras [expr { [info exists ::env(SDC_EXTRA)] ? $::env(SDC_EXTRA) : {} }]
 foreach mode {func shift} {
-  set committed $root/constraints/$design.$mode.sdc
-  item sdc_$mode [same_file $prefix.$mode.sdc $committed] "$design.$mode.sdc is constraints/$design.$mode.sdc"
+  set expected [read_text $root/constraints/$design.$mode.sdc]
+  foreach extra $extras {
+    append expected [read_text $extra]
+  }
+  set names [concat constraints/$design.$mode.sdc [lmap extra $extras { file tail $extra }]]
+  item sdc_$mode [expr { [file readable $prefix.$mode.sdc] && [read_text $prefix.$mode.sdc] eq $expected }] \
+    "$design.$mode.sdc is [join $names { and }]"
 }
 foreach corner {slow fast} {
   item spef_$corner [same_file $prefix.$corner.spef $level/$design.$corner.spef] "$design.$corner.spef is the level's"
