@@ -6,7 +6,13 @@ Run r13 is one plain ``make signoff`` of commit 08629d8 on this machine kind
 under /var/cache. Stages held their cores through flow/cores.sh: eight for
 cup_top's, the ECO's and the fix stage, six for cup_top_s's, five for each
 sign-off run. It ran for 2 h 02 min 42 s of wall time and ended with SIGNOFF PASS at cup_top, PASS at cup_top_eco, PASS at cup_top_fix, PASS at cup_top_s.
-``make handoff`` followed on the same build.
+``make handoff`` followed on the same build. At 08629d8 it wrote all four
+levels' views but its check refused cup_top_s's SDC copies (sdc_func and
+sdc_shift), because it compared each byte for byte with the mode's own file
+while the copy carries constraints/cup_top_s.sdc after it. Commit d67b10d
+compares with both; ``make handoff`` then ran again on the same build in
+231 s, no stage was rebuilt, and the check passed 17 items at each of the
+four levels and refused the damaged copy.
 
 A development build of cup_top_s came first, in another folder under
 /var/cache, at the same inputs as 08629d8 for every stage of that level. Its
@@ -193,6 +199,8 @@ whole run was 5.3 GB.
 
 What failed or went unchecked
 -----------------------------
+
+- The hand-off check of 08629d8 failed cup_top_s's SDC copies, as above.
 
 - The second spare pass added no island in cup_top_s, so its island path
   (a new island, its ties and a new leaf of the clk_video tree) ran only on a
