@@ -169,8 +169,9 @@ module cup_regs
   logic      config_request;
   logic      config_answer_sync;
   logic      video_up_sync;
+  logic      video_seen;
   logic      config_dirty;
-  logic      clear_pending;
+  logic      clear_toggle;
   logic      config_send;
   logic      hold_clk;
   settings_t config_hold;
@@ -190,6 +191,14 @@ module cup_regs
     .q(video_up_sync)
   );
 
+  // a second copy of the up flag, without reset, for the clear toggle
+  cup_sync sync_video_seen (
+    .clk(clk_reg),
+    .rst_n(1'b1),
+    .d(video_up),
+    .q(video_seen)
+  );
+
   assign config_send = config_dirty & video_up_sync & (config_answer_sync == config_request);
 
   // a video reset loses the pending settings, so the file counts as changed
@@ -197,11 +206,9 @@ module cup_regs
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       config_dirty <= 1'b1;
-      clear_pending <= 1'b0;
       config_request <= 1'b0;
     end else begin
       config_dirty <= write_file | ~video_up_sync | (config_dirty & ~config_send);
-      clear_pending <= write_clear | (clear_pending & ~config_send);
       // while the video side is down the request returns to the answer's reset
       // value, which withdraws a transfer in flight, so the first transfer taken
       // after a video reset is one copied after the video side came up
@@ -227,11 +234,25 @@ module cup_regs
     config_hold <= file;
   end
 
-  always_ff @(posedge hold_clk or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  // A clear travels as a change of config_hold_clear, which the video side
+  // compares with its own copy. Neither clear register has a register reset,
+  // so an acknowledged clear survives rst_reg_n and a repeated take of the
+  // holding register clears nothing. A clear write makes clear_toggle differ
+  // from the value last sent, and the next copy carries it. Both return to 0
+  // while the video side is seen down, when its copy is 0 as well.
+  always_ff @(posedge clk_reg) begin
+    if (!video_seen) begin
+      clear_toggle <= 1'b0;
+    end else if (write_clear) begin
+      clear_toggle <= ~config_hold_clear;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!video_seen) begin
       config_hold_clear <= 1'b0;
-    end else begin
-      config_hold_clear <= clear_pending;
+    end else if (config_send) begin
+      config_hold_clear <= clear_toggle;
     end
   end
 
@@ -263,6 +284,17 @@ module cup_regs
     end
   end
 
+  logic      clear_seen;
+
+  // the video side's copy of the clear bit, taken with each transfer
+  always_ff @(posedge clk_video or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      clear_seen <= 1'b0;
+    end else if (config_take) begin
+      clear_seen <= config_hold_clear;
+    end
+  end
+
   cup_clock_gate gate_pending (
     .clk(clk_video),
     .enable(config_take),
@@ -291,7 +323,7 @@ module cup_regs
   status_t status;
   logic    status_clear;
 
-  assign status_clear = config_take & config_hold_clear;
+  assign status_clear = config_take & (config_hold_clear ^ clear_seen);
 
   always_ff @(posedge clk_video or negedge rst_video_n) begin
     if (!rst_video_n) begin
@@ -310,16 +342,19 @@ module cup_regs
   logic    status_send;
   logic    status_hold_clk;
   status_t status_hold;
-  logic    status_hold_up;
 
+  // without reset, so that the video side sees the true answer when a video
+  // reset ends and sends no copy while the register side may be taking one
   cup_sync sync_status_answer (
     .clk(clk_video),
-    .rst_n(rst_video_n),
+    .rst_n(1'b1),
     .d(status_answer),
     .q(status_answer_sync)
   );
 
-  assign status_send = status_answer_sync == status_request;
+  // video_up keeps the holding register and the request still during a video
+  // reset and on the edge that ends it
+  assign status_send = video_up & (status_answer_sync == status_request);
 
   always_ff @(posedge clk_video or negedge rst_video_n) begin
     if (!rst_video_n) begin
@@ -336,16 +371,10 @@ module cup_regs
     .gated_clk(status_hold_clk)
   );
 
-  // the up bit clears with the rest of the holding register on a video reset,
-  // so the register side can skip the reset contents and keep its last copy
-  always_ff @(posedge status_hold_clk or negedge rst_video_n) begin
-    if (!rst_video_n) begin
-      status_hold <= '0;
-      status_hold_up <= 1'b0;
-    end else begin
-      status_hold <= status;
-      status_hold_up <= 1'b1;
-    end
+  // the status hold has no reset, so that a video reset never changes it under
+  // a take; during the reset it keeps the last copy made before it
+  always_ff @(posedge status_hold_clk) begin
+    status_hold <= status;
   end
 
   // status take, register side
@@ -373,7 +402,7 @@ module cup_regs
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       status_copy <= '0;
-    end else if (status_take & status_hold_up) begin
+    end else if (status_take) begin
       status_copy <= status_hold;
     end
   end

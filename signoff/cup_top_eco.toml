@@ -61,12 +61,12 @@ reason = "configuration answer and status request toggles and the video-domain u
 [[crossing]]
 scheme = "qualified"
 from = ["regs.config_hold*"]
-reason = "configuration holding register, still while its request is in flight; the video side loads it through a clock gate enabled by the synchronised request"
+reason = "configuration holding register and its clear bit, without reset: still while a request that the video side can take is in flight (the clear bit returns to 0 only while the video side is in reset); the video side loads them through a clock gate enabled by the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regs.status_hold*"]
-reason = "status holding register, still while its request is in flight; the register side loads it when the synchronised request changes"
+reason = "status holding register, without reset and loaded only while the video side is up: still while its request is in flight and through a video reset; the register side loads it when the synchronised request changes"
 
 [[crossing]]
 scheme = "reset"

@@ -1818,6 +1818,43 @@ module cup_tb;
     status_mask = 3'b111;
     for (int index = 0; index < 8; index++) reg_read(8'(index * 4), value);
     status_mask = 0;
+
+    run_clear_reset();
+  endtask
+
+  // An acknowledged clear acts once, whatever register reset follows it. Each
+  // step counts one field, writes CONTROL with clear, and starts a register
+  // reset at an offset from the edge that gives reg_ack: from that edge to past
+  // the video side's take of the transfer (about 20 to 50 ns). In the last
+  // step the clear waits behind an earlier transfer still in flight. STATUS,
+  // FLAGGED and FIELDS must then read the cleared values.
+  task automatic run_clear_reset();
+    settings_t s;
+    field_track t;
+    int ticket;
+    real offsets [8] = '{0.0, 3.0, 8.0, 14.0, 22.0, 31.0, 43.0, 60.0};
+    string where;
+    s = make_settings(FORMAT_422, 16, 4, 300, 2, 100);
+    apply_settings(s);
+    settle();
+    for (int step = 0; step < 9; step++) begin
+      t = make_field(next_parity(), s, 85);
+      queue_field(t, 1);
+      wait_done(t);
+      repeat (10) @(posedge clk_reg);
+      if (fields_expected == 0) fail("scenario: no field counted before the clear");
+      if (step == 8) void'(post_request(1, ADDR_THRESHOLD, encode_threshold(s) ^ 32'h1));
+      ticket = post_request(1, ADDR_CONTROL, encode_control(s) | 32'h100);
+      wait_request(ticket);
+      if (fields_expected != 0) fail("scenario: the clear write was not sampled");
+      #(offsets[step % 8]);
+      register_reset(100.0);
+      apply_settings(s);
+      settle();
+      where = $sformatf("clear, then a register reset %0.1f ns after reg_ack", offsets[step % 8]);
+      if (step == 8) where = {where, ", behind a transfer"};
+      check_status(where);
+    end
   endtask
 
   // one configuration transfer, hit by a reset at each offset
