@@ -205,7 +205,10 @@ with ``first`` set and all three carry the same ``field`` number. While they
 differ, each of prv and vec is compared with cur by ``d = (field - cur
 field) mod 4``. With ``d = 1`` cur is behind and is discarded up to its next
 ``first`` beat; with ``d = 2`` or ``3`` that stream is behind and is discarded
-up to its next ``first`` beat. The comparison repeats until all three match.
+up to its next ``first`` beat. Each comparison acts as soon as both of its
+heads are first beats, whatever the other stream holds, and cur is discarded
+when either comparison finds it behind. The comparison repeats until all
+three match.
 Any beat that arrives between fields without
 ``first`` is discarded. A discard that follows no reset sets STATUS.field_sync.
 
@@ -220,6 +223,9 @@ its beats are accepted and discarded up to its next ``first`` beat.
 - the field is the first after a video reset;
 - CONTROL.format differs from the format of the previous field;
 - the prv parity equals the cur parity (this also sets STATUS.parity).
+
+A field that is disabled by a video reset or a format change starts when cur
+and vec match, without comparing prv, and its parity is not checked.
 
 Framing checks
 --------------
@@ -240,7 +246,8 @@ starts its next request in the cycle after reg_ack. Every access completes in
 one cycle after it is sampled, whether or not video runs or the video domain is
 in reset. Reads of an unmapped address return zero, and writes there are
 ignored. reg_ack stays low while rst_reg_n is asserted and until its
-synchroniser releases.
+synchroniser releases. clk_reg may stop between accesses; video runs on its
+settings, and transfers and status copies complete when clk_reg runs again.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -334,25 +341,33 @@ With no transfer in flight, the copy and the toggle happen on the clk_reg edge
 after the one that samples the write, and the pending settings change on the
 third clk_video edge after the toggle (two synchroniser stages and the copy).
 When the block is idle and the first beats of all three inputs are accepted on
-one clk_video edge, the field starts two edges later (input register and
-stream head) and runs on the settings that were pending before that edge. A
-change that lands on the start edge itself waits for the next field.
+one clk_video edge, the field starts on the next clk_video edge (an accepted
+beat goes straight into the stream head) and runs on the settings that were
+pending before that edge. A field that waits for prv after a disabled field
+starts one edge later, since prv's first beat first ends the disabled field's
+discard. A change that lands on the start edge itself waits for the next
+field.
 
 Status crossing
 ---------------
 
 The video side copies STATUS, FLAGGED and FIELDS into a holding register and
-toggles a request whenever the previous copy was answered. The register side
-synchronises it, takes the copy and answers. A read returns the last copy
-taken, which is at most a few clocks of each domain old. CONTROL.clear is
-carried by the configuration crossing as a one-shot bit, so each clear write
-clears the video-side status and counters exactly once, and a register reset
-clears nothing on the video side. STATUS, FLAGGED and FIELDS read zero after
+toggles a request whenever the previous copy was answered and the video
+domain is up. The register side synchronises it, takes the copy and answers.
+A read returns the last copy taken, which is at most six clk_reg and four
+clk_video cycles old. CONTROL.clear is carried by the configuration crossing
+as a change of one bit that no register reset touches, so each clear write
+clears the video-side status and counters exactly once, also when a register
+reset follows its acknowledge, and a register reset clears nothing on the
+video side. The clear acts on the clk_video edge that takes the transfer, not
+at a field start. STATUS, FLAGGED and FIELDS read zero after
 a register reset until the next copy arrives. FIELDS counts a field when its
 last pair leaves; cut or discarded fields do not count. STATUS.field_sync is
 not set by the prv discard of a disabled field, nor by discards before the
-first field start after a video reset. The holding register of the settings
-has no reset, so a register reset never changes it under a transfer.
+first field start after a video reset. The holding registers of both
+crossings have no reset, so neither reset changes one under a transfer, and
+through a video reset the status holding register keeps the last copy made
+before it.
 
 Resets
 ------
@@ -410,6 +425,9 @@ Where requests meet
        register side sends the latest values, and the readies wait for them
    * - register read of STATUS while the video domain is in reset
      - returns the last copy taken before the reset
+   * - register reset after a clear write is sampled
+     - if reg_ack was given, the clear acts exactly once; if the reset
+       removed the acknowledge, the clear may or may not act
    * - field start while new pending settings arrive
      - the settings that were pending on the clock of the field start are
        used for the whole field; later ones wait for the next field

@@ -428,7 +428,9 @@ The three clocks are asynchronous. Only these signals cross:
      - two-flop synchroniser
    * - video to reg
      - video-domain up flag
-     - two-flop synchroniser
+     - two two-flop synchronisers: one reset by rst_reg_n for the
+       configuration request, one without reset that returns the clear bit
+       to 0 while the video domain is down
 
 Each reset asserts asynchronously and is released through a two-flop
 synchroniser of its own domain, which scan_mode bypasses. The minimum reset

@@ -41,8 +41,8 @@ Runs
    * - test=reset_video
      - video resets in mid-field, in the lead-in and at a field start
    * - test=reset_other
-     - register and bus resets in mid-traffic, and an access in the first
-       cycle after a register reset
+     - register and bus resets in mid-traffic, an access in the first cycle
+       after a register reset, and the clear test below
    * - test=reset_min
      - each reset at its minimum length from random points of traffic, and
        resets swept across a transfer
@@ -58,8 +58,12 @@ The test closes test=registers and uses fields of 16 pairs and 4 lines. It
 plans each field from the crossing timing of the interface document (section
 Configuration crossing): the pending settings change on the third clk_video
 edge after the clk_reg edge that follows the write's sampling edge, and a
-field that starts from idle starts two clk_video edges after its first beats
-are accepted, on the settings pending before that edge.
+field whose three first beats are accepted on one edge starts on the next
+clk_video edge, or one edge later when it waits for prv after a disabled
+field, on the settings pending before its start edge. In the sweep below each
+field for ``k`` of 1 or less follows a field disabled by a format change, so
+it starts two edges after its first beats; the fields for ``k`` of 2 to 4
+start one edge after them and take the write either way.
 
 In the sweep, a CONTROL write that inverts CONTROL.format is posted just after
 a clk_reg edge, so that it is sampled on the next one. The field's first beats
@@ -86,6 +90,20 @@ each round and checks that mode 0 would change pairs of both fields. Last, a
 lone video reset is followed by two fields that must run on the register
 file's values.
 
+Clear test
+----------
+
+The test closes test=reset_other and uses fields of 16 pairs and 4 lines. In
+each of nine steps one field is counted, CONTROL is written with clear, and
+once reg_ack is seen a register reset of 100 ns starts 0, 3, 8, 14, 22, 31,
+43 or 60 ns later, from the acknowledging edge to past the video side's take
+of the transfer. In the ninth step a THRESHOLD write goes first, so that the
+clear waits behind a transfer in flight, and the reset starts at once. After
+each reset the settings are written again without clear, and STATUS, FLAGGED
+and FIELDS must read the values that the model clears on the sampled write.
+On the RTL before commit 61619f9 the test fails in both revisions, after the
+resets at 0 and 3 ns and behind the transfer; from that commit on it passes.
+
 Hand-made mutants
 -----------------
 
@@ -110,7 +128,8 @@ patch that changes only a comment, and must fail. CI runs both.
      - killed by test=registers, swept field at ``k = -1``
    * - A
      - regs.gate_config_hold always enabled
-     - killed by test=registers, FLAGGED not cleared by a clear write
+     - killed by test=registers, field started inside the register reset
+       (runs on the reset geometry, so the run stops on its watchdog)
    * - A
      - field_ctrl.settings_gate always enabled
      - killed by test=format_switch
@@ -140,8 +159,8 @@ patch that changes only a comment, and must fail. CI runs both.
      - equivalent
 
 The script reported 11 mutants, 7 killed and 4 equivalent, with both
-unchanged benches passing, in 3 min 29 s on four cores of a shared machine.
-Its bad case fails in 69 s with the comment-only mutant as a survivor.
+unchanged benches passing, on the RTL of commit 01e196a. Its bad case
+failed there with the comment-only mutant as a survivor.
 
 The same script on the bench as it was before the crossing test leaves
 three mutants alive that are not equivalent:

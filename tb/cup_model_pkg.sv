@@ -102,8 +102,13 @@ package cup_model_pkg;
     return first + (PENDING_EDGES - 1) * video_period;
   endfunction
 
-  // whether a field whose first beats were accepted on accept_edge, with the
-  // block idle, runs on that write
+  // whether a field whose three first beats were accepted on accept_edge,
+  // with the block idle, runs on that write. Such a field starts on the next
+  // clk_video edge, or one edge later when it waits for prv after a disabled
+  // field. The crossing test's fields for k of -3 to 1 each follow a field
+  // disabled by a format change, so they start START_EDGES edges after
+  // accept_edge; those for k of 2 to 4 start one edge earlier and take the
+  // write either way.
   function automatic bit field_takes_write(real write_edge, real reg_period, real accept_edge,
                                            real video_period);
     real start;
