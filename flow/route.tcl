@@ -175,7 +175,14 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   repair_timing -hold -hold_margin 0.1 -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt
+  # The incremental reroute ends with overflow where repair has crowded a
+  # region (in r14, cup_top's first pass, beside the line-store macros); the
+  # whole design is then routed globally again, with the extra iterations that
+  # remove overflow, and the stage still stops if overflow is left.
+  if { [catch { global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repair.rpt } message] } {
+    puts "route: incremental global route of pass $pass stopped ($message); routing globally again"
+    global_route -congestion_report_file $reports/8_route_congestion_repair.rpt -verbose
+  }
   if { $pass == 0 } {
     repair_antennas [$diode_master getName] -iterations 5 -ratio_margin 30
     check_placement -verbose
