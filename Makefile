@@ -80,7 +80,7 @@ cts: stitch
 
 route: cts
 	@$(STAGE) 8_route $(BUILD)/8_route.odb \
-	  $(BUILD)/7_cts.odb $(SDC_FILE) flow/route.tcl $(FLOW_COMMON) \
+	  $(BUILD)/7_cts.odb $(SDC_FILE) flow/route.tcl flow/route_rest.tcl flow/route_resume.tcl $(FLOW_COMMON) \
 	  -- $(OPENROAD) flow/route.tcl
 
 repair: route
