@@ -24,10 +24,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# No parasitics are estimated before the pass is taken up: an estimate here
+# would record the antenna repair's changes, and the next repair would stop
+# on them (EST-0104), as it does not after an incremental reroute.
 global_route -congestion_report_file $reports/8_route_congestion_resume.rpt -verbose
-estimate_parasitics -global_routing
 set summary [open $reports/8_route_timing.txt a]
-timing_summary $summary "global route again, pass $::env(ROUTE_RESUME_PASS) taken up after its reroute"
+puts $summary "\nglobal route again in a new session; pass $::env(ROUTE_RESUME_PASS) taken up after its reroute"
 
 set first_pass $::env(ROUTE_RESUME_PASS)
 set resumed 1
