@@ -268,7 +268,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # its loads. The margin is that of repair_design, since new wires beside a
 # net add to its coupling.
 set buffer_master [$db findMaster sg13g2_buf_4]
+# The frozen level's repair stage names its buffers electrical_N too, so the
+# ECO numbers its own from the first number after theirs.
 set electrical_fixes 0
+foreach inst [$block getInsts] {
+  if { [regexp {^electrical_([0-9]+)$} [$inst getName] match number] && $number >= $electrical_fixes } {
+    set electrical_fixes [expr { $number + 1 }]
+  }
+}
 buffer_drivers [drivers_over 0.9]
 
 # Rerouting the output nets of the twins cost about 60 ps of setup on the
