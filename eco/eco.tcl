@@ -95,6 +95,24 @@ proc fits { name y x0 x1 } {
   if { !$inside } {
     return 0
   }
+  # A region's member stays inside its region, and no other cell enters an
+  # exclusive region (run r16: a bus-stage flop at its region's east edge grew
+  # past it in place, and check_placement failed on the region).
+  set group [[$::block findInst $name] getGroup]
+  if { $group != "NULL" && [$group getRegion] != "NULL" } {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if { $x0 < [$box xMin] || $x1 > [$box xMax] || $y < [$box yMin] || $y >= [$box yMax] } {
+      return 0
+    }
+  } else {
+    foreach region [$::block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if { [$region getRegionType] == "EXCLUSIVE" && $x0 < [$box xMax] && $x1 > [$box xMin] \
+             && $y >= [$box yMin] && $y < [$box yMax] } {
+        return 0
+      }
+    }
+  }
   dict for {other span} [dict get $::occupied $y] {
     if { $other != $name && $x0 < [lindex $span 1] && $x1 > [lindex $span 0] } {
       return 0
