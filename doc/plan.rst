@@ -619,7 +619,9 @@ the middle gap through three corner buffers. Sign-off reads it 22 to 24 ps
 below the repair stage's own extraction, in every build so far. The frozen
 repair therefore aims at a setup margin of 0.08 ns, which covers that offset
 and the spread between builds (24 + 47 = 71 ps). The ECO repairs setup to
-0.1 ns, since rerouting the output nets of the flop twins costs more.
+0.2 ns, since rerouting the output nets of the flop twins costs more: in run
+r16 its repair read +0.102 ns at linestore.a_addr[33] and its extraction
+after the reroute -0.033 ns, a step of 135 ps.
 
 The worst hold paths run from the store-4 write-data registers
 (linestore.b_din) into the SRAM's B_DIN pins at the fast corner. Sign-off

@@ -300,7 +300,7 @@ buffer_drivers [drivers_over 0.9]
 # first try, so setup is repaired with a margin above the frozen level's
 # (specification, section Closure margins).
 set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 0.08 -verbose
 set_case_analysis 0 $scan_enable
