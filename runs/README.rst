@@ -191,3 +191,36 @@ own parasitics estimates.
      - 0
      - 538,485, 545,470, 545,470 and 534,705
      - r13_release.rst
+   * - r14
+     - 01e196a, clean clone
+     - cup_top's route stage: GRT-0116 at the incremental global route after
+       the first repair pass; stopped with cup_top_s in its route stage
+     - -1.210 (global route, before repair)
+     - -18.0
+     - -0.202 (global route, before repair)
+     - 0 at the first global route
+     - not run
+     - not measured
+     - r16_release.rst
+   * - r15
+     - c09767a, clean clone
+     - cup_top's route stage: EST-0104 after the full global route in the
+       same session; cup_top_s to SIGNOFF PASS (29 checks)
+     - +0.094 (cup_top_s)
+     - 0
+     - +0.011 (cup_top_s)
+     - 0
+     - 0
+     - 541,061 (cup_top_s)
+     - r16_release.rst
+   * - r16
+     - c4fc973 (cup_top), d457253 (ECO and fix), in r15's build folder
+     - SIGNOFF PASS at cup_top (29 checks) and cup_top_eco (30 checks);
+       cup_top_fix not built (fix stage failed in its third attempt)
+     - +0.374 and +0.227
+     - 0
+     - +0.070 and +0.059
+     - 0
+     - 0
+     - 539,200 and 546,312
+     - r16_release.rst
