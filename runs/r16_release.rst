@@ -272,8 +272,7 @@ Why the held clock and supply wires beside these two islands block the
 router on this base, when r13's did not, was not examined.
 
 CI (.ci/run under env -i with an empty HOME) passed 25 of 25 steps on
-82dca52 and again on c4fc973; the commits after c4fc973 change the ECO
-script and documents, which CI does not run.
+82dca52, on c4fc973 and on c5bdc22, the commit that records these runs.
 
 What failed or went unchecked
 -----------------------------
