@@ -14,10 +14,11 @@ openroad="openroad -no_init -no_splash -exit -threads $NUM_CORES"
 FIX_PATCH=$work/patch.v yosys -c eco/revb/patch_synth.tcl > "$work/patch_synth.log"
 
 # Mapping onto the spares, and the changed nets routed with every other net
-# held. Where a held signal wire covers a chosen spare's pin, routing ends
-# with violations. The next attempt then routes those few held nets again
-# with the changed ones, or, where the violations name no held signal net
-# not yet released, maps the patch away from the islands at fault.
+# held. Where a held wire covers a chosen spare's pin, routing ends with
+# violations (eco/fix_avoid.tcl reads them). A held signal net in them is
+# routed again with the changed ones in every later attempt; where a held
+# clock or supply net blocks a spare's pin, the patch is mapped again without
+# that spare.
 : > "$work/avoid.txt"
 : > "$work/release.txt"
 attempt=0
@@ -25,12 +26,11 @@ remap=1
 while true; do
   attempt=$((attempt + 1))
   if [ $remap -eq 1 ]; then
-    : > "$work/release.txt"
     FIX_DB=$FIX_START FIX_PATCH=$work/patch.v FIX_OUT=$work/mapped.odb FIX_AVOID=$work/avoid.txt \
       FIX_TABLE=$build/reports/spare_map.txt FIX_NETS=$work/nets.txt \
       $openroad eco/fix_map.tcl
   fi
-  cat "$work/nets.txt" "$work/release.txt" > "$work/route_nets.txt"
+  sort -u "$work/nets.txt" "$work/release.txt" > "$work/route_nets.txt"
   rm -rf "$work/route"
   if ROUTE_DB=$work/mapped.odb ROUTE_NETS=$work/route_nets.txt ROUTE_OUT=$work/routed.odb \
        ROUTE_WORK=$work/route ROUTE_THREADS=$NUM_CORES \
@@ -42,11 +42,19 @@ while true; do
     exit 1
   fi
   released=$(wc -l < "$work/release.txt")
+  avoided=$(wc -l < "$work/avoid.txt")
   FIX_MAPPED=$work/mapped.odb FIX_DRC=$work/route/route_drc.rpt FIX_NETS=$work/nets.txt \
     FIX_AVOID=$work/avoid.txt FIX_RELEASE=$work/release.txt \
     $openroad eco/fix_avoid.tcl
-  remap=$([ "$(wc -l < "$work/release.txt")" -gt "$released" ] && echo 0 || echo 1)
-  echo "fix: attempt $attempt failed, next $([ $remap -eq 1 ] && echo "maps the patch again" || echo "releases held nets")"
+  if [ "$(wc -l < "$work/avoid.txt")" -gt "$avoided" ]; then
+    remap=1
+  elif [ "$(wc -l < "$work/release.txt")" -gt "$released" ]; then
+    remap=0
+  else
+    echo "fix: attempt $attempt failed, and its violations name no spare or held net not yet dealt with" >&2
+    exit 1
+  fi
+  echo "fix: attempt $attempt failed, next $([ $remap -eq 1 ] && echo "maps the patch again" || echo "routes held nets again")"
 done
 echo "fix: routed in attempt $attempt"
 cp "$work/route/violations.txt" "$work/route_violations.txt"
