@@ -792,11 +792,14 @@ extracted and timed on the revised kit. No instance is added, removed,
 resized or moved, fill included, which the level's frozen check holds (base
 layers, pins, pin order and outline).
 
-The base was routed without regard to the spares, so a held signal wire can
-cover the pin of a chosen spare and leave the router a short. The stage then
-routes the held signal nets named in the violations again with the changed
-ones, and where that names none it maps the patch away from the island at
-fault; it gives up after five attempts. A held clock or supply net is never
+The base was routed without regard to the spares, so a held wire can cover
+the pin of a chosen spare and leave the router a short. The stage reads each
+violation with the nets in it: a held signal net in it is routed again with
+the changed ones in every later attempt; where a held clock or supply net
+blocks a chosen spare's pin, the patch is mapped again without that spare
+alone, and where a violation lies at no spare pin, without the islands in use
+beside it. It gives up after five attempts, or sooner when a violation names
+nothing new to release or leave out. A held clock or supply net is never
 routed again. Repairs use spares only, and only the nets that they touch are
 routed again. A changed net that breaks a slew or capacitance limit is driven
 through the nearest free spare buf_4.

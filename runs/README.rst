@@ -224,3 +224,15 @@ own parasitics estimates.
      - 0
      - 539,200 and 546,312
      - r16_release.rst
+   * - r17
+     - dd142f7 (fix stage) on r16's cup_top_eco (d457253), in r16's build
+       folder
+     - cup_top_fix on the mended RTL: fix stage routed in its second
+       attempt, SIGNOFF PASS (30 checks)
+     - +0.221
+     - 0
+     - +0.059
+     - not run (held routing)
+     - 0
+     - 546,312
+     - r17_fix.rst

@@ -35,19 +35,19 @@ cup_top_eco,wire_length_um,2.56886e+06
 cup_top_fix,bench_latency_clocks,19
 cup_top_fix,bench_line_clocks,960
 cup_top_fix,bench_pairs_per_kclk,1000
-cup_top_fix,cell_area_um2,545149
+cup_top_fix,cell_area_um2,546312
 cup_top_fix,core_area_um2,4.9735e+06
 cup_top_fix,die_area_um2,5.06959e+06
-cup_top_fix,excepted_endpoints,810
+cup_top_fix,excepted_endpoints,814
 cup_top_fix,exceptions,23
-cup_top_fix,hold_slack_ns,0.051269
+cup_top_fix,hold_slack_ns,0.058865
 cup_top_fix,max_delays_ns,17.3952
 cup_top_fix,period_ns,9.8765
-cup_top_fix,power_mw,78.0366
-cup_top_fix,setup_slack_ns,0.188084
-cup_top_fix,synth_cells,24813
-cup_top_fix,timed_endpoints,20076
-cup_top_fix,wire_length_um,2.54933e+06
+cup_top_fix,power_mw,78.3139
+cup_top_fix,setup_slack_ns,0.221224
+cup_top_fix,synth_cells,24916
+cup_top_fix,timed_endpoints,20009
+cup_top_fix,wire_length_um,2.58514e+06
 cup_top_s,bench_latency_clocks,19
 cup_top_s,bench_line_clocks,960
 cup_top_s,bench_pairs_per_kclk,1000
