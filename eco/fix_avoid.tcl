@@ -53,8 +53,10 @@ set sources {}
 set channel [open $::env(FIX_DRC)]
 foreach line [split [read $channel] \n] {
   if { [regexp {^\s*srcs: (.*)$} $line match names] } {
+    # split on blanks, not as a Tcl list, which would drop the escapes of
+    # bus names (net:stage\[339\])
     set sources {}
-    foreach source $names {
+    foreach source [regexp -all -inline {\S+} $names] {
       if { [regexp {^net:(.+)$} $source match name] } {
         lappend sources $name
       }
