@@ -1,10 +1,15 @@
 # Antenna repair of the metal-only change, by a fixed order of remedies for
 # each gate over the ratio (revision B's specification, metal-only change):
-#   1. a free spare diode within ANTENNA_REACH of the gate joins the net;
-#   2. else the net is routed again with its bottom layer one above the
-#      highest layer at fault, so that the gate sees only its via stack there;
-#   3. else, for a net already raised, a free spare buf_4 within
-#      ANTENNA_REACH of the gate takes the gates near it onto a net of its own.
+#   1. a free spare diode within ANTENNA_REACH of the gate, or else that of
+#      the gate's own island, joins the net;
+#   2. else, where two routing layers or more lie above the highest layer at
+#      fault, the net is routed again with its bottom layer one above it, so
+#      that the gate sees only its via stack there (a range of one layer
+#      gives the router no second direction, and it refuses it);
+#   3. else, for a net already raised or with too few layers above, a free
+#      spare buf_4 within ANTENNA_REACH of the gate, or else that of its own
+#      island, takes the gates within ANTENNA_REACH of it onto a net of its
+#      own.
 # A gate that none of these mends is listed, and the stage gate fails on it.
 
 set reach_um [expr { [info exists ::env(ANTENNA_REACH)] ? $::env(ANTENNA_REACH) : 30 }]
@@ -100,6 +105,23 @@ proc nearest { iterm candidates } {
   return [list $best $best_gap]
 }
 
+# the nearest candidate within reach, or else the free spare of that kind in
+# the gate's own island, which is there for the island's cells however far
+# the island spreads; an empty name where neither is free
+proc reachable { iterm candidates suffix } {
+  lassign [nearest $iterm $candidates] best distance
+  if { $best != "" && $distance <= $::reach } {
+    return [list $best $distance]
+  }
+  if { [regexp {^(spare_.+)_[a-z]+[0-9]*$} [[$iterm getInst] getName] match island] } {
+    set own [$::block findInst ${island}_$suffix]
+    if { $own != "NULL" && $own in $candidates } {
+      return [list $own [gap $iterm $own]]
+    }
+  }
+  return [list "" 0]
+}
+
 proc iterm_of { name } {
   if { ![regexp {^(.+)/([^/]+)$} $name match inst_name pin_name] } {
     fail "pin $name is not instance/pin"
@@ -140,8 +162,8 @@ dict for {name pins} $faults {
   set chosen [dict create]
   set spare_diodes $diodes
   dict for {pin layers} $pins {
-    lassign [nearest [iterm_of $pin] $spare_diodes] diode distance
-    if { $diode == "" || $distance > $reach } {
+    lassign [reachable [iterm_of $pin] $spare_diodes diode] diode distance
+    if { $diode == "" } {
       set chosen ""
       break
     }
@@ -170,7 +192,7 @@ dict for {name pins} $faults {
     }
   }
   set bottom [expr { $highest + 1 }]
-  if { ![dict exists $raised $name] && $bottom <= $top_level } {
+  if { ![dict exists $raised $name] && $bottom < $top_level } {
     set bottom_name [[$tech findRoutingLayer $bottom] getName]
     dict set raised $name $bottom_name
     dict for {pin layers} $pins {
@@ -185,11 +207,11 @@ dict for {name pins} $faults {
 
   # remedy 3, a buffer beside the gates at fault
   set pin [lindex [dict keys $pins] 0]
-  lassign [nearest [iterm_of $pin] $buffers] buffer distance
-  if { $buffer == "" || $distance > $reach || [$net getFirstOutput] == "NULL" } {
+  lassign [reachable [iterm_of $pin] $buffers buf] buffer distance
+  if { $buffer == "" || [$net getFirstOutput] == "NULL" } {
     dict for {pin layers} $pins {
       dict for {layer ratio} $layers {
-        puts $log [format "round %s  %-20s %-28s %-7s %8s  UNMENDED: no diode or buffer within %s um" \
+        puts $log [format "round %s  %-20s %-28s %-7s %8s  UNMENDED: no diode or buffer within %s um or in its island" \
           $::env(FIX_ROUND) $name $pin $layer $ratio $reach_um]
       }
     }
@@ -203,7 +225,9 @@ dict for {name pins} $faults {
   [$buffer findITerm X] connect $output
   set moved {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getInst] != $buffer && [gap $iterm $buffer] <= $reach } {
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if { [$iterm isInputSignal] && [$iterm getInst] != $buffer
+         && ([gap $iterm $buffer] <= $reach || [dict exists $pins $pin_name]) } {
       $iterm disconnect
       $iterm connect $output
       lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
