@@ -236,3 +236,16 @@ own parasitics estimates.
      - 0
      - 546,312
      - r17_fix.rst
+   * - r18
+     - 5621087, clean clone (stages from dd142f7 and 326f9f3 in the same
+       checkout, same inputs)
+     - release 1.3: make signoff without --record, SIGNOFF PASS at all four
+       levels, record passed at each; the fix stage failed twice before on
+       its own scripts
+     - +0.345, +0.133, +0.111 and +0.094
+     - 0
+     - +0.070, +0.062, +0.062 and +0.011
+     - 0
+     - 0
+     - 539,214, 546,281, 546,281 and 541,061
+     - r18_release.rst

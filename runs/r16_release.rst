@@ -156,7 +156,8 @@ c4fc973, not repeated). r16's sign-off runs of cup_top (at c4fc973) and
 cup_top_eco (at d457253) each ran from a clone of its commit with build/
 linked to the same build folder, so that each --record wrote its own copy
 of runs/signoff.csv; their rows, and cup_top_s's from r15, were merged into
-the repository's file. cup_top_fix's rows are still r13's.
+the repository's file. cup_top_fix's rows were older ones (r11's, as
+run r17 found when it renewed them).
 
 cup_top_s in r15
 ~~~~~~~~~~~~~~~~
