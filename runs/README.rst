@@ -249,3 +249,15 @@ own parasitics estimates.
      - 0
      - 539,214, 546,281, 546,281 and 541,061
      - r18_release.rst
+   * - r19
+     - ecfdfd2, clean clone
+     - one uninterrupted make signoff without --record: cup_top, cup_top_eco
+       and cup_top_s SIGNOFF PASS, cup_top_fix SIGNOFF PASS (31 checks); final
+       databases byte for byte r18's
+     - as r18
+     - 0
+     - as r18
+     - 0
+     - 0
+     - as r18
+     - r18_release.rst

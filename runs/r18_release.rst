@@ -242,11 +242,37 @@ view's clock-to-output delays, which the check's clock_to_output item
 names). Each level's timing views are written one corner to an OpenROAD
 session (flow/handoff_model.tcl).
 
+CI
+--
+
+The CI script (.ci/run) on ecfdfd2, the commit that records r18, in a fresh
+clone under ``env -i`` with an empty HOME and only PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE, PDK and LANG set, and with core slots of its own
+(CORE_SLOT_DIR) beside run r19: 25 of 25 steps passed. A first attempt
+with PATH and HOME alone stopped at the steps that read the kit ("PDK_ROOT
+is not set") and was not counted.
+
+Run r19: the same content, uninterrupted
+----------------------------------------
+
+One plain ``make signoff`` of ecfdfd2 (5621087's scripts, with the records
+of r18) in another fresh clone with build/ a link to an empty folder,
+started at 19:42 and run without a stop. It ended at 21:53 (2 h 10 min 33 s, make's exit 0): cup_top SIGNOFF PASS (30 checks), cup_top_eco
+SIGNOFF PASS (31), cup_top_s SIGNOFF PASS (30), cup_top_fix SIGNOFF PASS (31 checks), the
+record check passed at each, with the same figures as r18. The final
+databases of all four levels (the .odb files) are byte for byte r18's;
+the fix stage met the same three attempts and the same antenna round. Its
+stages took about as long as r18's (cup_top's route 1,378 s against 1,451
+s, cup_top_s's 3,798 s against 3,888 s, the ECO 458 s against 459 s, the
+fix stage 1,302 s against 1,481 s). make
+handoff was not run on this build.
+
 What failed or went unchecked
 -----------------------------
 
 - The fix stage failed twice in this run on faults of its own scripts
-  (above); the verdicts are of the third make at 5621087.
+  (above); the verdicts are of the third make at 5621087. Run r19 repeats
+  the build without a stop (above).
 - cup_top_s's sign-off hold is +0.011 ns, at store[6]'s B_DIN pins, below
   the 0.08 ns its repair stage aims for.
 - cup_top_eco's sign-off setup (+0.133 ns) is below the ECO's repair
