@@ -100,7 +100,7 @@ set_false_path -hold -from $resets
 # wires are bounded by one clk_video period, the faster side, and hold has no
 # meaning between asynchronous clocks.
 set toggles [get_cells {regs.config_request* regs.status_answer* regs.config_answer* regs.video_up* regs.status_request*}]
-set first_stages [get_pins {regs.sync_config_request.meta*/D regs.sync_status_answer.meta*/D regs.sync_config_answer.meta*/D regs.sync_video_up.meta*/D regs.sync_video_seen.meta*/D regs.sync_status_request.meta*/D}]
+set first_stages [get_pins {regs.sync_config_request.meta*/D regs.sync_status_answer.meta*/D regs.sync_config_answer.meta*/D regs.sync_video_up.meta*/D regs.sync_status_request.meta*/D}]
 set_max_delay 9.8765 -ignore_clock_latency -from $toggles -to $first_stages
 set_false_path -hold -from $toggles -to $first_stages
 

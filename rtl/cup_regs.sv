@@ -3,6 +3,7 @@ module cup_regs
 (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        srst_reg_n,
   input  logic        reg_req,
   input  logic        reg_we,
   // address bits 1:0 and unused write bits are ignored
@@ -14,6 +15,7 @@ module cup_regs
   output logic [31:0] reg_rdata,
   input  logic        clk_video,
   input  logic        rst_video_n,
+  input  logic        srst_video_n,
   input  logic        scan_mode,
   output logic        config_valid,
   output logic        config_enable,
@@ -62,23 +64,52 @@ module cup_regs
 
   // register file
 
-  settings_t file;
-  logic      access;
-  logic      write;
-  logic      write_file;
-  logic      write_clear;
+  // Each reset has two forms: rst_*_n asserts at once and is released on a
+  // clock edge, srst_*_n asserts and is released on clock edges. The state
+  // that a crossing copies (the file, the configuration request, the status,
+  // the status request and the up flag) takes only srst_*_n, so no reset
+  // changes it between edges, where it could meet the edge that loads a
+  // holding register.
+
+  // The port samples a request on an edge where reg_req is high, reg_ack is
+  // low and rst_reg_n is released. One flop, taken, holds that decision, so
+  // a request that meets the assertion of rst_reg_n is taken whole or not at
+  // all; the file and the clear bit follow it on the next edge, from copies
+  // of the request made on the sampling edge.
+  settings_t   file;
+  logic        access;
+  logic        taken;
+  logic        taken_we;
+  logic [7:2]  taken_addr;
+  logic [25:0] taken_data;
+  logic        write;
+  logic        write_file;
+  logic        write_clear;
 
   assign access = reg_req & ~reg_ack;
-  assign write = access & reg_we;
+
+  always_ff @(posedge clk_reg) begin
+    taken <= access & rst_reg_n;
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_req) begin
+      taken_we <= reg_we;
+      taken_addr <= reg_addr[7:2];
+      taken_data <= reg_wdata[25:0];
+    end
+  end
+
+  assign write = taken & taken_we;
 
   always_comb begin
     write_file = 1'b0;
     write_clear = 1'b0;
     if (write) begin
-      case (reg_addr[7:2])
+      case (taken_addr)
         ADDR_CONTROL[7:2]: begin
           write_file = 1'b1;
-          write_clear = reg_wdata[8];
+          write_clear = taken_data[8];
         end
         ADDR_GEOMETRY[7:2],
         ADDR_THRESHOLD[7:2],
@@ -88,25 +119,25 @@ module cup_regs
     end
   end
 
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge clk_reg) begin
+    if (!srst_reg_n) begin
       file <= RESET_SETTINGS;
     end else if (write) begin
-      case (reg_addr[7:2])
+      case (taken_addr)
         ADDR_CONTROL[7:2]: begin
-          file.enable <= reg_wdata[0];
-          file.format <= reg_wdata[1];
+          file.enable <= taken_data[0];
+          file.format <= taken_data[1];
         end
         ADDR_GEOMETRY[7:2]: begin
-          file.pairs <= reg_wdata[9:0];
-          file.lines <= reg_wdata[25:16];
+          file.pairs <= taken_data[9:0];
+          file.lines <= taken_data[25:16];
         end
         ADDR_THRESHOLD[7:2]: begin
-          file.threshold <= reg_wdata[15:0];
+          file.threshold <= taken_data[15:0];
         end
         ADDR_BLEND[7:2]: begin
-          file.blend_shift <= reg_wdata[2:0];
-          file.motion_weight <= reg_wdata[15:8];
+          file.blend_shift <= taken_data[2:0];
+          file.motion_weight <= taken_data[15:8];
         end
         default: begin
         end
@@ -168,7 +199,6 @@ module cup_regs
 
   logic      config_request;
   logic      config_answer_sync;
-  logic      video_up_sync;
   logic      video_seen;
   logic      config_dirty;
   logic      clear_toggle;
@@ -177,42 +207,37 @@ module cup_regs
   settings_t config_hold;
   logic      config_hold_clear;
 
+  // Both synchronisers are without reset, so that config_send changes only on
+  // clk_reg edges and the answer seen after a register reset is the true one.
   cup_sync sync_config_answer (
     .clk(clk_reg),
-    .rst_n(rst_reg_n),
+    .rst_n(1'b1),
     .d(config_answer),
     .q(config_answer_sync)
   );
 
+  // the one synchroniser of the up flag; every use on this side reads it
   cup_sync sync_video_up (
-    .clk(clk_reg),
-    .rst_n(rst_reg_n),
-    .d(video_up),
-    .q(video_up_sync)
-  );
-
-  // a second copy of the up flag, without reset, for the clear toggle
-  cup_sync sync_video_seen (
     .clk(clk_reg),
     .rst_n(1'b1),
     .d(video_up),
     .q(video_seen)
   );
 
-  assign config_send = config_dirty & video_up_sync & (config_answer_sync == config_request);
+  assign config_send = srst_reg_n & config_dirty & video_seen & (config_answer_sync == config_request);
 
   // a video reset loses the pending settings, so the file counts as changed
   // until the video side is seen up again
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge clk_reg) begin
+    if (!srst_reg_n) begin
       config_dirty <= 1'b1;
       config_request <= 1'b0;
     end else begin
-      config_dirty <= write_file | ~video_up_sync | (config_dirty & ~config_send);
+      config_dirty <= write_file | ~video_seen | (config_dirty & ~config_send);
       // while the video side is down the request returns to the answer's reset
       // value, which withdraws a transfer in flight, so the first transfer taken
       // after a video reset is one copied after the video side came up
-      if (!video_up_sync) begin
+      if (!video_seen) begin
         config_request <= 1'b0;
       end else if (config_send) begin
         config_request <= ~config_request;
@@ -229,7 +254,8 @@ module cup_regs
 
   // the settings hold has no reset, so that rst_reg_n cannot change it under a
   // transfer that the video side is taking; the video side reads it only when
-  // the request changes, and the request is only raised with a copy
+  // the request changes, and the request changes only with a copy or, on a
+  // register reset, back to 0 with the hold still
   always_ff @(posedge hold_clk) begin
     config_hold <= file;
   end
@@ -237,9 +263,10 @@ module cup_regs
   // A clear travels as a change of config_hold_clear, which the video side
   // compares with its own copy. Neither clear register has a register reset,
   // so an acknowledged clear survives rst_reg_n and a repeated take of the
-  // holding register clears nothing. A clear write makes clear_toggle differ
-  // from the value last sent, and the next copy carries it. Both return to 0
-  // while the video side is seen down, when its copy is 0 as well.
+  // holding register clears nothing. A taken clear write makes clear_toggle
+  // differ from the value last sent, and the next copy carries it. Both
+  // return to 0 while the video side is seen down, when its copy is 0 as
+  // well.
   always_ff @(posedge clk_reg) begin
     if (!video_seen) begin
       clear_toggle <= 1'b0;
@@ -274,14 +301,17 @@ module cup_regs
 
   always_ff @(posedge clk_video or negedge rst_video_n) begin
     if (!rst_video_n) begin
-      video_up <= 1'b0;
       config_answer <= 1'b0;
       config_valid <= 1'b0;
     end else begin
-      video_up <= 1'b1;
       config_answer <= config_request_sync;
       config_valid <= config_valid | config_take;
     end
+  end
+
+  // the up flag rises on the edge after srst_video_n is released
+  always_ff @(posedge clk_video) begin
+    video_up <= srst_video_n;
   end
 
   logic      clear_seen;
@@ -320,18 +350,39 @@ module cup_regs
 
   // status and counters, video side
 
+  // The events reach status through two flops without reset. A video reset
+  // can disturb them only from the edge that its assertion meets, and
+  // srst_video_n stops the copies into the status hold at most two edges
+  // after that one, so no copy holds a disturbed event.
+  typedef struct packed {
+    logic                   clear;
+    logic [STATUS_BITS-1:0] set;
+    logic                   flag;
+    logic                   field;
+  } events_t;
+
   status_t status;
-  logic    status_clear;
+  events_t events_in;
+  events_t events_delay;
+  events_t events;
 
-  assign status_clear = config_take & (config_hold_clear ^ clear_seen);
+  assign events_in.clear = config_take & (config_hold_clear ^ clear_seen);
+  assign events_in.set = status_set;
+  assign events_in.flag = flag_pulse;
+  assign events_in.field = field_pulse;
 
-  always_ff @(posedge clk_video or negedge rst_video_n) begin
-    if (!rst_video_n) begin
+  always_ff @(posedge clk_video) begin
+    events_delay <= events_in;
+    events <= events_delay;
+  end
+
+  always_ff @(posedge clk_video) begin
+    if (!srst_video_n) begin
       status <= '0;
     end else begin
-      status.sticky <= (status_clear ? '0 : status.sticky) | status_set;
-      status.flagged <= (status_clear ? '0 : status.flagged) + {31'd0, flag_pulse};
-      status.fields <= (status_clear ? '0 : status.fields) + {31'd0, field_pulse};
+      status.sticky <= (events.clear ? '0 : status.sticky) | events.set;
+      status.flagged <= (events.clear ? '0 : status.flagged) + {31'd0, events.flag};
+      status.fields <= (events.clear ? '0 : status.fields) + {31'd0, events.field};
     end
   end
 
@@ -352,12 +403,12 @@ module cup_regs
     .q(status_answer_sync)
   );
 
-  // video_up keeps the holding register and the request still during a video
-  // reset and on the edge that ends it
-  assign status_send = video_up & (status_answer_sync == status_request);
+  // srst_video_n and video_up keep the holding register and the request still
+  // during a video reset and on the edge that ends it
+  assign status_send = srst_video_n & video_up & (status_answer_sync == status_request);
 
-  always_ff @(posedge clk_video or negedge rst_video_n) begin
-    if (!rst_video_n) begin
+  always_ff @(posedge clk_video) begin
+    if (!srst_video_n) begin
       status_request <= 1'b0;
     end else if (status_send) begin
       status_request <= ~status_request;

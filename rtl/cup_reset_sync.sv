@@ -2,7 +2,8 @@ module cup_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic srst_out_n
 );
 
   logic meta;
@@ -18,7 +19,20 @@ module cup_reset_sync (
     end
   end
 
+  // The same reset with both edges on clk edges, for state that a crossing
+  // copies: two flops without reset take its assertion from meta, so it
+  // asserts one or two edges after rst_in_n and releases one edge after
+  // released.
+  logic srst_meta;
+  logic srst;
+
+  always_ff @(posedge clk) begin
+    srst_meta <= meta;
+    srst <= srst_meta;
+  end
+
   // scan drives the resets from the port so the chains can control them
   assign rst_out_n = scan_mode ? rst_in_n : released;
+  assign srst_out_n = scan_mode ? rst_in_n : srst;
 
 endmodule

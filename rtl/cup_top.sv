@@ -57,26 +57,31 @@ module cup_top
   logic rst_n;
   logic rst_fab_sync_n;
   logic rst_reg_sync_n;
+  logic srst_n;
+  logic srst_reg_n;
 
   cup_reset_sync video_reset (
     .clk(clk_video),
     .rst_in_n(rst_video_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rst_n)
+    .rst_out_n(rst_n),
+    .srst_out_n(srst_n)
   );
 
   cup_reset_sync fab_reset (
     .clk(clk_fab),
     .rst_in_n(rst_fab_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rst_fab_sync_n)
+    .rst_out_n(rst_fab_sync_n),
+    .srst_out_n()
   );
 
   cup_reset_sync reg_reset (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rst_reg_sync_n)
+    .rst_out_n(rst_reg_sync_n),
+    .srst_out_n(srst_reg_n)
   );
 
   // frame-store bus
@@ -103,6 +108,7 @@ module cup_top
   cup_regs regs (
     .clk_reg(clk_reg),
     .rst_reg_n(rst_reg_sync_n),
+    .srst_reg_n(srst_reg_n),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
@@ -111,6 +117,7 @@ module cup_top
     .reg_rdata(reg_rdata),
     .clk_video(clk_video),
     .rst_video_n(rst_n),
+    .srst_video_n(srst_n),
     .scan_mode(scan_mode),
     .config_valid(config_valid),
     .config_enable(config_enable),

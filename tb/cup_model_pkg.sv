@@ -87,7 +87,7 @@ package cup_model_pkg;
   endfunction
 
   // configuration crossing, in edges of each clock
-  localparam int COPY_EDGES = 1;
+  localparam int COPY_EDGES = 2;
   localparam int PENDING_EDGES = 3;
   localparam int START_EDGES = 2;
 

@@ -11,7 +11,7 @@
    localparam int STATUS_PARITY = 0;
 --- a/rtl/cup_regs.sv
 +++ b/rtl/cup_regs.sv
-@@ -23,6 +23,7 @@
+@@ -25,6 +25,7 @@
    output logic [15:0] config_threshold,
    output logic [2:0]  config_blend_shift,
    output logic [7:0]  config_motion_weight,
@@ -19,7 +19,7 @@
    input  logic [4:0]  status_set,
    input  logic        flag_pulse,
    input  logic        field_pulse
-@@ -114,6 +115,21 @@
+@@ -145,6 +146,21 @@
      end
    end
  
@@ -28,20 +28,20 @@
 +  logic [1:0] file_mode;
 +  logic       write_control;
 +
-+  assign write_control = write & (reg_addr[7:2] == ADDR_CONTROL[7:2]);
++  assign write_control = write & (taken_addr == ADDR_CONTROL[7:2]);
 +
-+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-+    if (!rst_reg_n) begin
++  always_ff @(posedge clk_reg) begin
++    if (!srst_reg_n) begin
 +      file_mode <= RESET_CONTROL[3:2];
 +    end else if (write_control) begin
-+      file_mode <= reg_wdata[3:2];
++      file_mode <= taken_data[3:2];
 +    end
 +  end
 +
    // read port
  
    status_t     status_copy;
-@@ -125,6 +141,7 @@
+@@ -156,6 +172,7 @@
        ADDR_CONTROL[7:2]: begin
          read_data[0] = file.enable;
          read_data[1] = file.format;
@@ -49,7 +49,7 @@
        end
        ADDR_GEOMETRY[7:2]: begin
          read_data[9:0] = file.pairs;
-@@ -235,6 +252,16 @@
+@@ -283,6 +300,16 @@
      end
    end
  
@@ -66,7 +66,7 @@
    // configuration take, video side
  
    logic      config_request_sync;
-@@ -286,6 +313,19 @@
+@@ -348,6 +375,19 @@
    assign config_blend_shift = pending.blend_shift;
    assign config_motion_weight = pending.motion_weight;
  
@@ -85,7 +85,7 @@
 +
    // status and counters, video side
  
-   status_t status;
+   // The events reach status through two flops without reset. A video reset
 --- a/rtl/cup_field_ctrl.sv
 +++ b/rtl/cup_field_ctrl.sv
 @@ -14,6 +14,7 @@
@@ -120,7 +120,7 @@
  endmodule
 --- a/rtl/cup_top.sv
 +++ b/rtl/cup_top.sv
-@@ -96,6 +96,7 @@
+@@ -101,6 +101,7 @@
    logic [15:0] config_threshold;
    logic [2:0] config_blend_shift;
    logic [7:0] config_motion_weight;
@@ -128,7 +128,7 @@
    logic [STATUS_BITS-1:0] status_set;
    logic flag_pulse;
    logic field_pulse;
-@@ -120,6 +121,7 @@
+@@ -127,6 +128,7 @@
      .config_threshold(config_threshold),
      .config_blend_shift(config_blend_shift),
      .config_motion_weight(config_motion_weight),
@@ -136,7 +136,7 @@
      .status_set(status_set),
      .flag_pulse(flag_pulse),
      .field_pulse(field_pulse)
-@@ -204,6 +206,7 @@
+@@ -211,6 +213,7 @@
    logic [15:0] threshold;
    logic [2:0] blend_shift;
    logic [7:0] motion_weight;
@@ -144,7 +144,7 @@
    logic field_start;
    logic pair_done;
  
-@@ -220,6 +223,7 @@
+@@ -227,6 +230,7 @@
      .config_threshold(config_threshold),
      .config_blend_shift(config_blend_shift),
      .config_motion_weight(config_motion_weight),
@@ -152,7 +152,7 @@
      .cur_valid(cur_valid),
      .cur_user(cur_head[CUR_WIDTH +: 4]),
      .cur_last(cur_head[CUR_WIDTH+4]),
-@@ -257,6 +261,7 @@
+@@ -264,6 +268,7 @@
      .threshold(threshold),
      .blend_shift(blend_shift),
      .motion_weight(motion_weight),
@@ -160,7 +160,7 @@
      .field_start(field_start),
      .status_set(status_set)
    );
-@@ -461,6 +466,11 @@
+@@ -468,6 +473,11 @@
      .read_flag(read_flag)
    );
  
@@ -172,7 +172,7 @@
    // blend: column statistics and fit in the front, mix in the back
    logic [9:0] column_max;
    logic [9:0] column_min;
-@@ -514,7 +524,7 @@
+@@ -521,7 +531,7 @@
      .mix_valid(mix_valid),
      .mix_row_start(mix_row_start),
      .mix_comp_valid(mix_comp_valid),
