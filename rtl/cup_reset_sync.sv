@@ -8,6 +8,7 @@ module cup_reset_sync (
 
   logic meta;
   logic released;
+  logic srst_meta;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -22,17 +23,13 @@ module cup_reset_sync (
   // The same reset with both edges on clk edges, for state that a crossing
   // copies: two flops without reset take its assertion from meta, so it
   // asserts one or two edges after rst_in_n and releases one edge after
-  // released.
-  logic srst_meta;
-  logic srst;
-
+  // released. Scan controls it through the chains, so it needs no bypass.
   always_ff @(posedge clk) begin
     srst_meta <= meta;
-    srst <= srst_meta;
+    srst_out_n <= srst_meta;
   end
 
   // scan drives the resets from the port so the chains can control them
   assign rst_out_n = scan_mode ? rst_in_n : released;
-  assign srst_out_n = scan_mode ? rst_in_n : srst;
 
 endmodule
