@@ -246,8 +246,10 @@ starts its next request in the cycle after reg_ack. Every access completes in
 one cycle after it is sampled, whether or not video runs or the video domain is
 in reset. Reads of an unmapped address return zero, and writes there are
 ignored. reg_ack stays low while rst_reg_n is asserted and until its
-synchroniser releases. clk_reg may stop between accesses; video runs on its
-settings, and transfers and status copies complete when clk_reg runs again.
+synchroniser releases, and no request is sampled in that time. clk_reg may
+stop between accesses, but must run while rst_video_n is asserted, since the
+register side must see each video reset; video runs on its settings, and
+transfers and status copies complete when clk_reg runs again.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -320,7 +322,8 @@ buffer.
 Configuration crossing
 ----------------------
 
-Every write lands in the register file at once. The register side then copies
+A write lands in the register file on the clk_reg edge after the one that
+samples it. The register side then copies
 the RW registers into a holding register and toggles a request, whenever the
 previous transfer has been answered and a write to an RW register, a
 register-domain reset or a video-domain reset has happened since the last
@@ -337,8 +340,8 @@ field start, or while no field is in progress). A field therefore always runs
 on one consistent set of settings, and the last values written reach the video
 side within a few clocks of both domains.
 
-With no transfer in flight, the copy and the toggle happen on the clk_reg edge
-after the one that samples the write, and the pending settings change on the
+With no transfer in flight, the copy and the toggle happen on the second
+clk_reg edge after the one that samples the write, and the pending settings change on the
 third clk_video edge after the toggle (two synchroniser stages and the copy).
 When the block is idle and the first beats of all three inputs are accepted on
 one clk_video edge, the field starts on the next clk_video edge (an accepted
@@ -354,20 +357,25 @@ Status crossing
 The video side copies STATUS, FLAGGED and FIELDS into a holding register and
 toggles a request whenever the previous copy was answered and the video
 domain is up. The register side synchronises it, takes the copy and answers.
-A read returns the last copy taken, which is at most six clk_reg and four
+A read returns the last copy taken, which is at most six clk_reg and six
 clk_video cycles old. CONTROL.clear is carried by the configuration crossing
 as a change of one bit that no register reset touches, so each clear write
 clears the video-side status and counters exactly once, also when a register
 reset follows its acknowledge, and a register reset clears nothing on the
-video side. The clear acts on the clk_video edge that takes the transfer, not
-at a field start. STATUS, FLAGGED and FIELDS read zero after
+video side. The clear acts two clk_video edges after the edge that takes the
+transfer, not at a field start, and STATUS, FLAGGED and FIELDS count their
+events two clk_video edges late as well. STATUS, FLAGGED and FIELDS read zero after
 a register reset until the next copy arrives. FIELDS counts a field when its
 last pair leaves; cut or discarded fields do not count. STATUS.field_sync is
 not set by the prv discard of a disabled field, nor by discards before the
 first field start after a video reset. The holding registers of both
 crossings have no reset, so neither reset changes one under a transfer, and
 through a video reset the status holding register keeps the last copy made
-before it.
+before it. What they copy (the register file, STATUS, FLAGGED, FIELDS and the
+requests) is reset on a clock edge of its own domain, one or two edges after
+the reset asserts, so a reset never changes it inside the capture window of
+the edge that loads a holding register. A register request that meets the
+assertion of rst_reg_n is taken whole or not at all.
 
 Resets
 ------
@@ -413,7 +421,7 @@ Where requests meet
    * - case
      - outcome
    * - register write while a transfer is in flight
-     - the write completes at once in the register file; its value goes in
+     - the write completes in the register file; its value goes in
        the next transfer
    * - two writes to one register before a transfer starts
      - the second value wins; the first may never reach the video side

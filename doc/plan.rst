@@ -422,19 +422,32 @@ The three clocks are asynchronous. Only these signals cross:
      - two-flop synchroniser; the holding register is qualified by it
    * - video to reg
      - configuration answer toggle, status request toggle
-     - two-flop synchroniser; status holding is qualified by the request
+     - two-flop synchroniser (the answer's without reset); status holding is
+       qualified by the request
    * - reg to video
      - status answer toggle
-     - two-flop synchroniser
+     - two-flop synchroniser without reset
    * - video to reg
      - video-domain up flag
-     - two two-flop synchronisers: one reset by rst_reg_n for the
-       configuration request, one without reset that returns the clear bit
-       to 0 while the video domain is down
+     - one two-flop synchroniser without reset, which the configuration
+       request and the clear bit both read
 
 Each reset asserts asynchronously and is released through a two-flop
-synchroniser of its own domain, which scan_mode bypasses. The minimum reset
-lengths and the effect of each reset alone are in the interface document.
+synchroniser of its own domain, which scan_mode bypasses. Two more flops
+without reset give a copy (srst) that asserts one or two edges after the
+reset and releases one edge after the first, both on clock edges. The state
+that a holding register copies takes only this copy: the register file,
+config_request and config_dirty on the register side, and STATUS, FLAGGED,
+FIELDS, the status request and the up flag on the video side. A reset then
+never changes that state inside the capture window of a load edge, and the
+request that it returns to 0 leaves a holding register unchanged, so a far
+side that takes the change takes a copy sent before. The status events reach
+the counters through two flops without reset, so a disturbance at the
+reset's assertion comes after the last copy that srst lets through. A
+register request is decided by one flop (taken), which is low while
+rst_reg_n is asserted, and the file and the clear bit take it on the next
+edge. The minimum reset lengths and the effect of each reset alone are in the
+interface document.
 Clock gates (cup_clock_gate, sg13g2_slgcp_1) gate the register banks that
 load rarely (the video side's pending and active settings and both holding
 registers) and the line stores. The macros and the registers beside their
@@ -748,9 +761,11 @@ The change reaches the existing logic at a few points only:
      - in the base
      - change
    * - register port
-     - reg_req, reg_we, reg_ack, reg_addr[7:2], reg_wdata[3:2], after their
-       input buffers
-     - new loads (decode of CONTROL and IDENTITY)
+     - reg_req, reg_we, reg_ack and reg_addr[7:2] after their buffers, and
+       the outputs of regs.taken, regs.taken_we, regs.taken_addr[7:2] and
+       regs.taken_data[3:2]
+     - new loads (decode of CONTROL and IDENTITY for reads, of CONTROL for
+       the write one edge later)
    * - holding and pending copies
      - the enables of the clock gates regs.gate_config_hold and
        regs.gate_pending
@@ -759,8 +774,9 @@ The change reaches the existing logic at a few points only:
      - the enable of the clock gate field_ctrl.settings_gate
      - new load
    * - resets
-     - a reset net of the same tree near each spare flop, with at most seven
-       loads
+     - rst_video_n: a reset net of its tree near each spare flop, with at
+       most seven loads; srst of the register side: the net of its tree with
+       the fewest loads
      - new load
    * - the detector's flag
      - net detect.read_flag, kept by synthesis for this purpose
@@ -1002,9 +1018,9 @@ every cell that is more than 200 um from a free flop, mux2 and NAND2. The
 flops of those islands are clocked from a new leaf of the nearest clock tree,
 and the design is timed again before the final stage.
 
-The islands beside the register port hold at least the decode that revision B
-needed there, seven NOR2, five NAND2 and three AOI21 or OAI21 within 150 um of
-the port's taps (section Metal-only change for revision B). Islands keep their
+The islands beside the register port hold at least seven NOR2, five NAND2
+and three AOI21 or OAI21 within 150 um of the port's taps, for a decode of the
+port like revision B's (section Metal-only change for revision B). Islands keep their
 ties and clocks, and no other net is routed over a spare's input pin, so that
 a later metal-only change reaches every pin without moving a held net. On the
 final database no cell may be more than 200 um from a free flop, mux2 and

@@ -245,16 +245,32 @@ foreach name {reg_req reg_we reg_ack} {
 foreach bit {2 3 4 5 6 7} {
   dict set hooks reg_addr\[$bit\] [port_tap reg_addr\[$bit\]]
 }
-foreach bit {2 3} {
-  dict set hooks reg_wdata\[$bit\] [port_tap reg_wdata\[$bit\]]
+
+# the request as the register side took it, one edge after sampling
+dict set hooks taken [pin_net [find_inst {^regs\.taken(\$|$)} Q] Q]
+dict set hooks taken_we [pin_net [find_inst {^regs\.taken_we(\$|$)} Q] Q]
+foreach bit {2 3 4 5 6 7} {
+  dict set hooks taken_addr\[$bit\] [pin_net [find_inst "^regs\\.taken_addr\\\[$bit\\\](\\\$|$)" Q] Q]
 }
+foreach bit {2 3} {
+  dict set hooks taken_data\[$bit\] [pin_net [find_inst "^regs\\.taken_data\\\[$bit\\\](\\\$|$)" Q] Q]
+}
+
+# The register side's clocked reset drives the whole file, so the patch
+# takes the net of its tree with the fewest loads.
+set lightest ""
+foreach net [buffer_tree [pin_net [find_inst {^reg_reset\.srst_out_n(\$|$)} Q] Q]] {
+  if { $lightest == "" || [loads $net] < [loads $lightest] } {
+    set lightest $net
+  }
+}
+dict set hooks srst_reg_n $lightest
 dict set hooks config_send [pin_net [find_inst {^regs\.gate_config_hold\.} GATE] GATE]
 dict set hooks config_take [pin_net [find_inst {^regs\.gate_pending\.} GATE] GATE]
 dict set hooks settings_load [pin_net [find_inst {^field_ctrl\.settings_gate\.} GATE] GATE]
 
-# resets: the tree of a register of the same domain, a read data flop for
-# clk_reg and a flop behind the pending copy's clock gate for clk_video
-set reset_trees [dict create rst_reg_n [buffer_tree [pin_net [lindex $rdata_flops 0] RESET_B]]]
+# the video reset: the tree of a flop behind the pending copy's clock gate
+set reset_trees [dict create]
 set pending_gate [find_inst {^regs\.gate_pending\.} GCLK]
 set video_flop ""
 foreach net [buffer_tree [pin_net $pending_gate GCLK]] {
@@ -272,7 +288,7 @@ if { $video_flop == "" } {
 dict set reset_trees rst_video_n [buffer_tree [pin_net $video_flop RESET_B]]
 
 # every patch port has a hook, and every hook a port
-set expected [concat [dict keys $hooks] {clk_reg clk_video rst_reg_n rst_video_n read_flag_raw mix_flag} \
+set expected [concat [dict keys $hooks] {clk_reg clk_video rst_video_n read_flag_raw mix_flag} \
   {rdata_d_old[0] rdata_d_old[1] rdata_d_old[2] rdata_d_old[3]} \
   {rdata_d_new[0] rdata_d_new[1] rdata_d_new[2] rdata_d_new[3]}]
 foreach name [dict keys $ports] {
@@ -423,7 +439,7 @@ while { [llength $unmapped] } {
   foreach cell $unmapped {
     set points {}
     dict for {pin name} [dict get $cells $cell pins] {
-      if { [is_constant $name] || $name in {clk_reg clk_video rst_reg_n rst_video_n} } {
+      if { [is_constant $name] || $name in {clk_reg clk_video rst_video_n} } {
         continue
       }
       if { [dict exists $hooks $name] } {
@@ -489,7 +505,7 @@ set fixed [dict create]
 set members [dict create]
 dict for {cell properties} $cells {
   dict for {pin name} [dict get $properties pins] {
-    if { [is_constant $name] || $name in {clk_reg clk_video rst_reg_n rst_video_n} } {
+    if { [is_constant $name] || $name in {clk_reg clk_video rst_video_n} } {
       continue
     }
     if { ![dict exists $members $name] || $cell ni [dict get $members $name] } {
@@ -713,7 +729,7 @@ dict for {cell spare} $mapping {
       if { $pin != "CLK" || [dict get $spares $spare clock] != $name } {
         fail "[pin_name $iterm] is not on the $name tree"
       }
-    } elseif { $name in {rst_reg_n rst_video_n} } {
+    } elseif { $name == "rst_video_n" } {
       dict set resets $spare [list $iterm $name]
     } else {
       move $iterm [patch_net $name]

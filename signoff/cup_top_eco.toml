@@ -61,18 +61,18 @@ reason = "configuration answer and status request toggles and the video-domain u
 [[crossing]]
 scheme = "qualified"
 from = ["regs.config_hold*"]
-reason = "configuration holding register and its clear bit, without reset: still while a request that the video side can take is in flight (the clear bit returns to 0 only while the video side is in reset); the video side loads them through a clock gate enabled by the synchronised request"
+reason = "configuration holding register and its clear bit, without reset and loaded from a file that changes only on clk_reg edges: still while a request that the video side can take is in flight (the clear bit returns to 0 only while the video side is in reset); the video side takes them only where the synchronised request changes (config_take), the settings through a clock gate, the clear bit into its copy and the status events"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regs.status_hold*"]
-reason = "status holding register, without reset and loaded only while the video side is up: still while its request is in flight and through a video reset; the register side loads it when the synchronised request changes"
+reason = "status holding register, without reset, loaded only while the video side is up and from a status that changes only on clk_video edges: still while its request is in flight and through a video reset; the register side loads it when the synchronised request changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_video_n", "rst_fab_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released by a two-flop synchroniser of its own domain"
+reason = "each reset asserts asynchronously and is released by a two-flop synchroniser of its own domain, which also gives a copy asserted and released on clock edges for the state that a crossing copies"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

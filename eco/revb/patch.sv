@@ -1,13 +1,16 @@
 module cup_revb_patch (
   input  logic       clk_reg,
-  input  logic       rst_reg_n,
+  input  logic       srst_reg_n,
   input  logic       clk_video,
   input  logic       rst_video_n,
   input  logic       reg_req,
   input  logic       reg_we,
   input  logic       reg_ack,
   input  logic [7:2] reg_addr,
-  input  logic [3:2] reg_wdata,
+  input  logic       taken,
+  input  logic       taken_we,
+  input  logic [7:2] taken_addr,
+  input  logic [3:2] taken_data,
   input  logic       config_send,
   input  logic       config_take,
   input  logic       settings_load,
@@ -25,7 +28,7 @@ module cup_revb_patch (
   logic [1:0] \regs.config_detect_mode ;
   logic [1:0] \field_ctrl.detect_mode ;
 
-  // register port decode
+  // register port decode, reads on the sampling edge and writes one edge later
   logic access;
   logic address_control;
   logic address_identity;
@@ -36,16 +39,16 @@ module cup_revb_patch (
   assign access = reg_req & ~reg_ack;
   assign address_control = reg_addr == 6'd0;
   assign address_identity = reg_addr == 6'd7;
-  assign write_control = access & reg_we & address_control;
+  assign write_control = taken & taken_we & (taken_addr == 6'd0);
   assign read_control = access & ~reg_we & address_control;
   assign read_identity = access & ~reg_we & address_identity;
 
   // register file
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge clk_reg) begin
+    if (!srst_reg_n) begin
       \regs.file_mode <= 2'd0;
     end else if (write_control) begin
-      \regs.file_mode <= reg_wdata;
+      \regs.file_mode <= taken_data;
     end
   end
 
