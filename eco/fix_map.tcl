@@ -259,7 +259,7 @@ foreach bit {2 3} {
 # The register side's clocked reset drives the whole file, so the patch
 # takes the net of its tree with the fewest loads.
 set lightest ""
-foreach net [buffer_tree [pin_net [find_inst {^reg_reset\.srst_out_n(\$|$)} Q] Q]] {
+foreach net [buffer_tree [pin_net [find_inst {^reg_reset\.sync_srst\.q(\$|$)} Q] Q]] {
   if { $lightest == "" || [loads $net] < [loads $lightest] } {
     set lightest $net
   }

@@ -8,7 +8,6 @@ module cup_reset_sync (
 
   logic meta;
   logic released;
-  logic srst_meta;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -21,13 +20,15 @@ module cup_reset_sync (
   end
 
   // The same reset with both edges on clk edges, for state that a crossing
-  // copies: two flops without reset take its assertion from meta, so it
-  // asserts one or two edges after rst_in_n and releases one edge after
-  // released. Scan controls it through the chains, so it needs no bypass.
-  always_ff @(posedge clk) begin
-    srst_meta <= meta;
-    srst_out_n <= srst_meta;
-  end
+  // copies. It asserts one or two edges after rst_in_n and releases on the
+  // same edge as released or one edge either side of it. Scan controls it
+  // through the chains, so it needs no bypass.
+  cup_sync sync_srst (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(rst_in_n),
+    .q(srst_out_n)
+  );
 
   // scan drives the resets from the port so the chains can control them
   assign rst_out_n = scan_mode ? rst_in_n : released;
