@@ -57,7 +57,7 @@ Configuration crossing test
 The test closes test=registers and uses fields of 16 pairs and 4 lines. It
 plans each field from the crossing timing of the interface document (section
 Configuration crossing): the pending settings change on the third clk_video
-edge after the clk_reg edge that follows the write's sampling edge, and a
+edge after the second clk_reg edge that follows the write's sampling edge, and a
 field whose three first beats are accepted on one edge starts on the next
 clk_video edge, or one edge later when it waits for prv after a disabled
 field, on the settings pending before its start edge. In the sweep below each
@@ -103,6 +103,83 @@ each reset the settings are written again without clear, and STATUS, FLAGGED
 and FIELDS must read the values that the model clears on the sampled write.
 On the RTL before commit 61619f9 the test fails in both revisions, after the
 resets at 0 and 3 ns and behind the transfer; from that commit on it passes.
+
+Reset crossing tests
+--------------------
+
+These tests cover a reset that meets a request or the load of a holding
+register. The first closes test=reset_other. A CONTROL write with clear is
+presented 1 ns after a clk_reg edge, rst_reg_n is asserted half a period
+later for 100, 110 or 120 ns, and the request is held through one to four
+edges of the reset and then dropped without an acknowledge. After the release
+the settings are written again without clear, and STATUS, FLAGGED and FIELDS
+must keep the values they had, since nothing was sampled. The run also fails
+if the bench's port model samples the request.
+
+The other three need a metastable outcome that a zero-delay simulation cannot
+give. The top tests/crossing/cup_crossing.sv instantiates the bench, reaches
+into dut and acts when a test asks for it. Sign-off's bench may not reach
+into dut, so these tests (test=late_up, test=hold_settings and
+test=hold_status) are not among the design file's runs, and without the top
+each fails on its first scenario check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - test
+     - what the top forces, and the check
+   * - late_up
+     - after a 100 ns video reset, the up flag's synchroniser output
+       (video_seen) is set back to 0 just after the edge where it rises, so it
+       resolves one edge late; a CONTROL write with clear is sampled on that
+       edge, clk_reg stops after the acknowledge while three fields run, and
+       FIELDS must then read 0
+   * - hold_settings
+     - rst_reg_n is asserted 2 ps before a clk_reg edge that loads the
+       settings hold with the request high; each even bit of the hold (and of
+       revision B's hold_mode) takes the source's value 1 ps after the
+       assertion and each odd bit its value before it, so a source that the
+       reset does not change gives no mix; a field that starts 150 ns into the
+       300 ns reset must run on the written settings
+   * - hold_status
+     - rst_video_n is asserted the same way before a clk_video edge that loads
+       the status hold with the request high, and the hold takes the same mix
+       of STATUS, FLAGGED and FIELDS; reads during the reset must return the
+       values read before it
+
+tests/crossing/run.sh builds the top with Verilator for both revisions and
+runs the four cases (test=reset_other for the first). With ``--bad`` it first
+applies tests/cases/crossing_bad, which returns cup_regs to its form before
+commit 725a157, and every case must fail.
+CI runs both. With every bit of the mix given its value before the edge, the
+unmended cup_regs passes test=hold_settings and test=hold_status, so their
+failures there come from the forced outcome alone (its file and STATUS change
+at the assertion, the mended ones do not). The top does not model a clock
+gate's latch caught by an enable that falls at a reset.
+
+.. list-table:: Results of tests/crossing/run.sh
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - case
+     - before the mend (--bad), both revisions
+     - after it
+   * - held_request
+     - FLAGGED read 0, expected 0x15, and FIELDS 0, expected 3, in all 12
+       steps
+     - passes
+   * - late_up
+     - FLAGGED read 0x0d and FIELDS 3, expected 0
+     - passes
+   * - hold_settings
+     - the field that started inside the register reset did not finish
+       (a mixed geometry of about 640 pairs)
+     - passes
+   * - hold_status
+     - FIELDS read 2, expected 3, and FLAGGED 8, expected 0x0d, during the
+       video reset
+     - passes
 
 Hand-made mutants
 -----------------
@@ -159,7 +236,8 @@ patch that changes only a comment, and must fail. CI runs both.
      - equivalent
 
 The script reported 11 mutants, 7 killed and 4 equivalent, with both
-unchanged benches passing, on the RTL of commit 01e196a. Its bad case
+unchanged benches passing, on the RTL of commit 607cbcc with the reset
+crossing tests in the bench. Its bad case
 failed there with the comment-only mutant as a survivor.
 
 The same script on the bench as it was before the crossing test leaves

@@ -193,6 +193,15 @@ module cup_tb;
   real last_write_time;
   int status_mask;
   logic [7:0] sampled_address;
+  bit port_driven;
+  bit reg_clock_stopped;
+
+  // Metastable outcomes at the crossings. The bench only asks for them; a top
+  // that reaches into dut acts on them and clears the request.
+  bit delay_up_rise;
+  real up_delayed_edge;
+  bit reg_reset_on_load;
+  bit video_reset_on_load;
 
   // bus model
   logic [255:0] bus_stage1;
@@ -255,15 +264,24 @@ module cup_tb;
   end
 
   initial begin
+    bit resumed;
     clk_reg = 0;
+    resumed = 0;
     #(REG_START);
     forever begin
-      if ($realtime > 8.0) rise_period[1] = $realtime - last_rise[1];
+      if ($realtime > 8.0 && !resumed) rise_period[1] = $realtime - last_rise[1];
       last_rise[1] = $realtime;
+      resumed = 0;
       clk_reg = 1;
       #(REG_PERIOD / 2.0);
       clk_reg = 0;
       #(REG_PERIOD / 2.0);
+
+      // a stopped clock stays low and keeps its measured period
+      if (reg_clock_stopped) begin
+        wait (!reg_clock_stopped);
+        resumed = 1;
+      end
     end
   end
 
@@ -886,7 +904,7 @@ module cup_tb;
       reg_busy = 0;
       reg_seen_ack = 0;
     end
-    if (!reg_busy && reg_requests.size() > 0) begin
+    if (!reg_busy && !port_driven && reg_requests.size() > 0) begin
       request_t r;
       r = reg_requests.pop_front();
       reg_req <= 1;
@@ -894,7 +912,7 @@ module cup_tb;
       reg_addr <= r.address;
       reg_wdata <= r.data;
       reg_busy = 1;
-    end else if (!reg_busy) begin
+    end else if (!reg_busy && !port_driven) begin
       reg_req <= 0;
       reg_we <= rng_reg.next() & 1;
       reg_addr <= rng_reg.next();
@@ -1820,6 +1838,7 @@ module cup_tb;
     status_mask = 0;
 
     run_clear_reset();
+    run_held_request();
   endtask
 
   // An acknowledged clear acts once, whatever register reset follows it. Each
@@ -1854,6 +1873,59 @@ module cup_tb;
       where = $sformatf("clear, then a register reset %0.1f ns after reg_ack", offsets[step % 8]);
       if (step == 8) where = {where, ", behind a transfer"};
       check_status(where);
+    end
+  endtask
+
+  // A request that meets the assertion of rst_reg_n is never sampled. Each
+  // step presents a CONTROL write with clear just after a clk_reg edge,
+  // asserts rst_reg_n half a period later and drops the request, still
+  // unacknowledged, after one to four edges of the reset. The write reaches
+  // neither the file nor the video side, so STATUS, FLAGGED and FIELDS keep
+  // their values.
+  // three fields counted on settings s, then the status read back
+  task automatic count_fields(settings_t s, string where);
+    field_track t;
+    apply_settings(s);
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      t = make_field(next_parity(), s, 85);
+      queue_field(t, 1);
+    end
+    check_status(where);
+  endtask
+
+  task automatic run_held_request();
+    settings_t s;
+    int fields_before;
+    s = make_settings(FORMAT_422, 16, 4, 300, 2, 100);
+    count_fields(s, "before the requests held into a register reset");
+    fields_before = fields_expected;
+    if (fields_before == 0) fail("scenario: no field counted before the held requests");
+
+    for (int edges = 1; edges <= 4; edges++) begin
+      for (int length = 100; length <= 120; length += 10) begin
+        @(posedge clk_reg);
+        #1.0;
+        port_driven = 1;
+        reg_req = 1;
+        reg_we = 1;
+        reg_addr = ADDR_CONTROL;
+        reg_wdata = encode_control(s) | 32'h100;
+        #(REG_PERIOD / 2.0 - 1.0);
+        fork
+          register_reset(real'(length));
+        join_none
+        repeat (edges) @(posedge clk_reg);
+        #1.0;
+        if (rst_reg_n) fail("scenario: the held request outlived the register reset");
+        reg_req = 0;
+        port_driven = 0;
+        @(posedge rst_reg_n);
+        if (fields_expected != fields_before) fail("scenario: the bench sampled a request inside a register reset");
+        apply_settings(s);
+        settle();
+        check_status($sformatf("a clear held %0d edges into a %0d ns register reset", edges, length));
+      end
     end
   endtask
 
@@ -1961,6 +2033,172 @@ module cup_tb;
       offset += 9.7;
     end
     check_status("after the sweeps");
+  endtask
+
+  // The up flag's synchroniser resolves one clk_reg edge late after a video
+  // reset, and a CONTROL write with clear is sampled on that edge, where the
+  // first transfer after the reset leaves. With clk_reg stopped three fields
+  // run on that transfer, and the clear acts on the take of the next one.
+  task automatic run_late_up();
+    settings_t s;
+    field_track t;
+    int ticket;
+    real limit;
+    s = make_settings(FORMAT_422, 16, 4, 300, 2, 100);
+    apply_settings(s);
+    settle();
+
+    delay_up_rise = 1;
+    up_delayed_edge = -1.0;
+    video_reset(100.0);
+    limit = $realtime + 40 * REG_PERIOD;
+    while (up_delayed_edge < 0.0 && $realtime < limit) #1.0;
+    if (up_delayed_edge < 0.0) begin
+      fail("scenario: the up flag was not held low for one more clk_reg edge");
+      delay_up_rise = 0;
+      return;
+    end
+    ticket = post_request(1, ADDR_CONTROL, encode_control(s) | 32'h100);
+    wait_request(ticket);
+    if (last_write_time < up_delayed_edge - 0.01 || last_write_time > up_delayed_edge + 0.01)
+      fail($sformatf("scenario: the clear was sampled at %0.3f ns, not on the late edge at %0.3f ns", last_write_time,
+                     up_delayed_edge));
+
+    // clk_reg stops between accesses
+    reg_clock_stopped = 1;
+    for (int i = 0; i < 3; i++) begin
+      t = make_field(next_parity(), s, 85);
+      t.late_write = 1;
+      queue_field(t, 1);
+    end
+    wait_done(t);
+    if (fields_expected != 3) fail("scenario: the three fields were not counted");
+    reg_clock_stopped = 0;
+    settle();
+
+    // The bench clears its counts when it samples a clear, but this clear
+    // travels with the second transfer, so the fields counted since are
+    // cleared here.
+    status_expected = 0;
+    flagged_expected = 0;
+    fields_expected = 0;
+    check_status("a clear on the edge where the up flag resolves late");
+  endtask
+
+  // A register reset meets the edge where the holding register loads the
+  // settings, with the request high so that the reset makes the video side
+  // take the hold. A field that starts inside the reset runs on written
+  // settings. The loads repeat the values in the file, so the settings before
+  // and after them are the same and the field's settings do not depend on
+  // which one the video side takes.
+  task automatic run_hold_settings();
+    settings_t next;
+    field_track t;
+    int ticket;
+    real limit;
+    real release_time;
+    next = make_settings(FORMAT_422, 24, 4, 700, 5, 33);
+    apply_settings(next);
+    settle();
+    t = make_field(next_parity(), next, 90);
+    queue_field(t, 1);
+    wait_done(t);
+
+    // each rewrite of CONTROL sends one transfer, and the request is high
+    // before one of two
+    t = make_field(next_parity(), next, 90);
+    t.late_write = 1;
+    t.crossing = 1;
+    queue_field(t, 0);
+    reg_reset_on_load = 1;
+    for (int attempt = 0; attempt < 2 && rst_reg_n; attempt++) begin
+      ticket = post_request(1, ADDR_CONTROL, encode_control(next));
+      limit = $realtime + SETTLE_NS;
+      while (rst_reg_n && $realtime < limit) #1.0;
+    end
+    if (rst_reg_n) begin
+      fail("scenario: no register reset met a settings load");
+      reg_reset_on_load = 0;
+      t.gate = 1;
+      return;
+    end
+    release_time = $realtime + safe_length(300.0, 1);
+    fork
+      begin
+        #(release_time - $realtime);
+        rst_reg_n = 1;
+      end
+    join_none
+    #150.0;
+    t.gate = 1;
+    limit = $realtime + 20.0 * t.field.cur.size() * video_period;
+    while (!t.finished() && $realtime < limit) @(posedge clk_video);
+    if (!t.finished()) begin
+      fail($sformatf("field %0d, started inside the register reset, did not finish", t.field.id));
+      finish_run();
+    end
+    if (t.accept_time < 0.0 || t.accept_time > release_time)
+      fail($sformatf("scenario: field %0d did not start inside the register reset", t.field.id));
+    wait_request(ticket);
+
+    // after the reset, on the reset values with the written GEOMETRY
+    next = decode_settings(RESET_CONTROL, RESET_GEOMETRY, RESET_THRESHOLD, RESET_BLEND);
+    next.width = 24;
+    next.lines = 4;
+    apply_settings(next);
+    settle();
+    t = make_field(next_parity(), next, 90);
+    queue_field(t, 1);
+    wait_done(t);
+    check_status("after a register reset on a settings load");
+  endtask
+
+  // A video reset meets the edge where the status hold loads, with the
+  // request high so that the reset makes the register side take the hold.
+  // STATUS, FLAGGED and FIELDS read inside the reset give the last copy made
+  // before it.
+  task automatic run_hold_status();
+    settings_t s;
+    field_track t;
+    logic [31:0] value;
+    int status_before;
+    int flagged_before;
+    int fields_before;
+    real limit;
+    s = make_settings(FORMAT_422, 16, 4, 60, 2, 100);
+    count_fields(s, "before a video reset on a status load");
+    status_before = status_expected;
+    flagged_before = flagged_expected;
+    fields_before = fields_expected;
+
+    video_reset_on_load = 1;
+    limit = $realtime + 40 * REG_PERIOD;
+    while (rst_video_n && $realtime < limit) #1.0;
+    if (rst_video_n) begin
+      fail("scenario: no video reset met a status load");
+      video_reset_on_load = 0;
+      return;
+    end
+    #0.1;
+    status_mask = 3'b111;
+    status_expected = status_before;
+    flagged_expected = flagged_before;
+    fields_expected = fields_before;
+    repeat (3) @(posedge clk_reg);
+    reg_read(ADDR_FIELDS, value);
+    reg_read(ADDR_FLAGGED, value);
+    reg_read(ADDR_STATUS, value);
+    status_mask = 0;
+    status_expected = 0;
+    flagged_expected = 0;
+    fields_expected = 0;
+    #(safe_length(40.0, 0));
+    rst_video_n = 1;
+
+    settle();
+    t = make_field(next_parity(), s, 85);
+    queue_field(t, 1);
+    check_status("after a video reset on a status load");
   endtask
 
   function automatic int next_parity();
@@ -2149,6 +2387,12 @@ module cup_tb;
     sampled_address = 0;
     last_write_time = -1.0e6;
     status_mask = 0;
+    port_driven = 0;
+    reg_clock_stopped = 0;
+    delay_up_rise = 0;
+    up_delayed_edge = -1.0;
+    reg_reset_on_load = 0;
+    video_reset_on_load = 0;
     parity_next = 0;
     bus_stage1 = '0;
     bus_stage2 = '0;
@@ -2206,6 +2450,9 @@ module cup_tb;
       "reset_min": run_reset_min();
       "malformed": run_malformed();
       "seeded": run_seeded();
+      "late_up": run_late_up();
+      "hold_settings": run_hold_settings();
+      "hold_status": run_hold_status();
       default: fail({"unknown test ", test_name});
     endcase
     wait_idle();

@@ -39,7 +39,7 @@
    function automatic int clamp(int value, int low, int high);
      if (value < low) return low;
      if (value > high) return high;
-@@ -621,6 +630,7 @@
+@@ -626,6 +635,7 @@
              bit flag;
              out_beat_t beat;
              flag = own ? kept_flag[x / BLOCK_PAIRS] : block_flag[x / BLOCK_PAIRS];
@@ -57,7 +57,7 @@
  
    typedef struct {
      logic [47:0] data;
-@@ -283,18 +284,20 @@
+@@ -301,18 +302,20 @@
      s.threshold = threshold;
      s.shift = shift;
      s.motion_weight = motion_weight;
@@ -81,7 +81,7 @@
    endfunction
  
    // fields and sources
-@@ -777,7 +780,7 @@
+@@ -795,7 +798,7 @@
          known = status_mask[2];
          return fields_expected;
        end
@@ -90,7 +90,7 @@
        default: return 32'd0;
      endcase
    endfunction
-@@ -797,7 +800,7 @@
+@@ -815,7 +818,7 @@
      if (reg_we) begin
        case (index)
          0: begin
@@ -99,7 +99,7 @@
            if (reg_wdata[8]) begin
              status_expected = 0;
              flagged_expected = 0;
-@@ -1050,8 +1053,12 @@
+@@ -1068,8 +1071,12 @@
  
    // status read back once both sides are quiet
    task automatic check_status(string where);
@@ -113,7 +113,7 @@
      repeat (40) @(posedge clk_reg);
      status_mask = 3'b111;
      reg_read(ADDR_STATUS, value);
-@@ -1252,9 +1259,29 @@
+@@ -1270,9 +1277,29 @@
      f.build_streams();
    endfunction
  
@@ -144,7 +144,7 @@
      int flagged;
      int valid;
      s = make_settings(FORMAT_422, 64, 12, 120, 2, 40);
-@@ -1263,17 +1290,51 @@
+@@ -1281,17 +1308,51 @@
      expect_gapless = 1;
      exact_latency = 1;
      check_latency = 1;
@@ -201,7 +201,7 @@
      end
      $display("combed: %0d of %0d blocks flagged", flagged, valid);
      if (flagged == 0 || flagged == valid) fail("scenario: the edge flags no block or every block");
-@@ -1427,6 +1488,10 @@
+@@ -1445,6 +1506,10 @@
      reg_read(ADDR_CONTROL, value);
      reg_write(ADDR_CONTROL, 32'h0000_0000);
      reg_read(ADDR_CONTROL, value);
@@ -212,7 +212,7 @@
      reg_write(ADDR_GEOMETRY, 32'h0000_0000);
      reg_read(ADDR_GEOMETRY, value);
      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-@@ -1570,6 +1635,7 @@
+@@ -1588,6 +1653,7 @@
      real release_time;
      int ticket;
      int taken;
@@ -220,7 +220,7 @@
      s = make_settings(FORMAT_422, 16, 4, 200, 2, 120);
      apply_settings(s);
      settle();
-@@ -1584,6 +1650,7 @@
+@@ -1602,6 +1668,7 @@
      for (int offset = -3; offset < 5; offset++) begin
        next = s;
        next.format = 1 - s.format;
@@ -228,7 +228,7 @@
        @(posedge clk_reg);
        write_edge = $realtime + rise_period[1];
        pending_edge = pending_change(write_edge, rise_period[1], last_rise[0], rise_period[0]);
-@@ -1601,8 +1668,10 @@
+@@ -1619,8 +1686,10 @@
          fail($sformatf("scenario: field %0d was accepted at %0.3f ns, not %0.3f ns", t.field.id, t.accept_time,
                         accept_edge));
        if (same_settings(t.field.settings, next)) taken++;
@@ -241,7 +241,7 @@
  
        // the next field starts after the transfer has settled
        t = make_field(next_parity(), next, 90);
-@@ -1618,6 +1687,7 @@
+@@ -1636,6 +1705,7 @@
      // the first round's reset, so the configuration request is high when its
      // reset pulls it low, and the video side takes the holding register again.
      for (int round = 0; round < 2; round++) begin
@@ -249,7 +249,7 @@
        reg_write(ADDR_CONTROL, encode_control(s));
        settle();
        t = make_field(next_parity(), s, 90);
-@@ -1635,6 +1705,7 @@
+@@ -1653,6 +1723,7 @@
        wait_done(t);
        if (t.accept_time < 0.0 || t.accept_time > release_time - 100.0)
          fail($sformatf("scenario: field %0d did not start inside the register reset", t.field.id));
@@ -257,7 +257,7 @@
        reset_values = decode_settings(RESET_CONTROL, RESET_GEOMETRY, RESET_THRESHOLD, RESET_BLEND);
        reset_values.width = s.width;
        reset_values.lines = s.lines;
-@@ -1643,6 +1714,7 @@
+@@ -1661,6 +1732,7 @@
        t = make_field(next_parity(), reset_values, 90);
        queue_field(t, 1);
        wait_done(t);
@@ -265,7 +265,7 @@
        s = reset_values;
      end
  
-@@ -1721,10 +1793,12 @@
+@@ -1739,10 +1811,12 @@
      wait_done(t[13]);
      check_status("after lead-in resets");
  
@@ -279,7 +279,7 @@
      wait_request(ticket);
      video_reset(100.0);
      settle();
-@@ -1733,6 +1807,7 @@
+@@ -1751,6 +1825,7 @@
        queue_field(t[i], 1);
      end
      wait_done(t[15]);
@@ -287,7 +287,7 @@
      check_status("after writes and a reset");
  
      // a reset that ends as the field start is offered
-@@ -1761,6 +1836,7 @@
+@@ -1779,6 +1854,7 @@
      int ticket;
      int outputs_before;
      s = make_settings(FORMAT_422, 48, 6, 500, 2, 100);
@@ -295,7 +295,7 @@
      apply_settings(s);
      settle();
      check_latency = 1;
-@@ -1792,6 +1868,7 @@
+@@ -1810,6 +1886,7 @@
      settle();
      t[2].gate = 1;
      t[3].gate = 1;
@@ -303,3 +303,11 @@
  
      // bus reset in mid-traffic, then one at its minimum length
      wait_cur_beat(t[2], 6 * 48);
+@@ -2093,6 +2170,7 @@
+     real limit;
+     real release_time;
+     next = make_settings(FORMAT_422, 24, 4, 700, 5, 33);
++    next.detect_mode = 1;
+     apply_settings(next);
+     settle();
+     t = make_field(next_parity(), next, 90);

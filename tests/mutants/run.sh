@@ -6,11 +6,6 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-give_up() {
-  echo "FAIL $1"
-  exit 1
-}
-
 mode=normal
 case ${1:-} in
   "") ;;
@@ -21,94 +16,30 @@ case ${1:-} in
     ;;
 esac
 
-[ -n "${PDK_ROOT:-}" ] || give_up "kit: PDK_ROOT is not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sram_models="$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-for file in $sram_models; do
-  [ -r "$file" ] || give_up "kit model: $file is missing"
-done
-command -v verilator > /dev/null || give_up "verilator is not installed"
-python=${PYTHON_EXE:-python3}
-
 work=$root/build/mutants/$mode
-rm -rf "$work"
-mkdir -p "$work"
-
-eco/revb/apply.sh > "$work/revb.log" 2>&1 || give_up "revision B: eco/revb/apply.sh failed, see $work/revb.log"
-
-# sources, bench files and runs of a design file, by file name
-design_part() {
-  $python - "$1" "$2" << 'EOF'
-import json, os, sys
-design = json.load(open(sys.argv[1]))
-if sys.argv[2] == "rtl":
-    print(" ".join(os.path.basename(name) for name in design["files"]))
-elif sys.argv[2] == "bench":
-    print(" ".join(os.path.basename(name) for name in design["bench"]["files"]))
-elif sys.argv[2] == "top":
-    print(design["bench"]["top"])
-elif sys.argv[2] == "period":
-    print(design["clocks"][0]["period_ns"])
-else:
-    for plusargs in design["bench"]["plusargs"]:
-        print(plusargs)
-EOF
-}
+source tests/bench_lib.sh
 
 # one bench on a copy of the sources, with the patch on top if one is given
 judge() {
   local revision=$1 name=$2 patch_file=$3
   local dir=$work/$revision/$name
-  local design sources
-  if [ "$revision" = reva ]; then
-    design=design.json
-    sources=$root
-  else
-    design=eco/revb/design.json
-    sources=$root/build/revb
-  fi
-  mkdir -p "$dir/src"
-  cp -r "$sources/rtl" "$sources/tb" "$dir/src/"
-  if [ -n "$patch_file" ] && ! patch -s -p1 --batch --fuzz=0 -d "$dir/src" < "$patch_file" > "$dir/patch.log" 2>&1; then
-    echo "error: $patch_file does not apply, see $dir/patch.log" > "$dir/verdict"
-    return
-  fi
+  copy_sources "$revision" "$dir" "$patch_file" || return
+  build_bench "$revision" "$dir" "$(design_part $(design_of "$revision") top)" -O0 || return
 
-  local files="" file
-  for file in $(design_part $design rtl); do
-    files="$files $dir/src/rtl/$file"
-  done
-  for file in $(design_part $design bench); do
-    files="$files $dir/src/tb/$file"
-  done
-  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --cc --main --exe --prefix Vbench --top-module "$(design_part $design top)" -o bench --Mdir "$dir/obj" \
-    -I"$dir/src/tb" -I"$dir/src/rtl" $sram_models tests/mutants/clock_gate_cell.sv $files \
-    > "$dir/build.log" 2>&1 \
-    && make -s -C "$dir/obj" -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> "$dir/build.log" 2>&1
-  if [ ! -x "$dir/obj/bench" ]; then
-    echo "error: the bench does not build, see $dir/build.log" > "$dir/verdict"
-    return
-  fi
-
-  # Runs stop at the first failure. A run fails on BENCH FAIL, on a simulator
-  # error, or when its last line is not BENCH PASS.
-  local period plusargs log index=0
-  period=$(design_part $design period)
+  # runs stop at the first failure
+  local period plusargs log index=0 failure
+  period=$(design_part $(design_of "$revision") period)
   while read -r plusargs; do
     index=$((index + 1))
     log=$dir/run$index.log
     echo "$plusargs" > "$log.args"
-    timeout 300 "$dir/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period > "$log" 2>&1
-    if [ $? -ne 0 ] || grep -qE '^BENCH FAIL|^%Error|Assertion failed' "$log" \
-      || [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" != "BENCH PASS" ]; then
-      echo "fails $plusargs: $(grep -m 1 -E '^BENCH FAIL|^%Error|Assertion failed' "$log")" > "$dir/verdict"
+    if ! failure=$(run_bench "$dir" "$log" $plusargs +period_ns=$period); then
+      echo "fails $plusargs: $failure" > "$dir/verdict"
       return
     fi
-  done < <(design_part $design runs)
+  done < <(design_part $(design_of "$revision") runs)
   if [ $index -eq 0 ]; then
-    echo "error: $design lists no run" > "$dir/verdict"
+    echo "error: $(design_of "$revision") lists no run" > "$dir/verdict"
     return
   fi
   echo "passes all $index runs" > "$dir/verdict"
