@@ -766,6 +766,56 @@ dict for {spare reset} $resets {
   move $iterm $chosen
 }
 
+# A hook net that the patch's pins would take over eight loads gives them to
+# the free spare buf_4 nearest their centre, which the hook then drives.
+set patch_insts [lmap spare [dict values $mapping] { dict get $spares $spare inst }]
+set hook_buffers 0
+dict for {name net} $hooks {
+  if { [loads $net] <= 8 } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] in $patch_insts } {
+      lappend pins $iterm
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [centre [$iterm getInst]] px py
+    incr x $px
+    incr y $py
+  }
+  set target [list [expr { $x / max(1, [llength $pins]) }] [expr { $y / max(1, [llength $pins]) }]]
+  set chosen ""
+  dict for {spare properties} $spares {
+    if { ![dict get $properties free] || [dict get $properties master] != "sg13g2_buf_4" } {
+      continue
+    }
+    set gap [distance $target [dict get $properties place]]
+    if { $chosen == "" || $gap < $chosen_gap } {
+      set chosen $spare
+      set chosen_gap $gap
+    }
+  }
+  if { $chosen == "" } {
+    fail "no free spare buf_4 left for the patch's pins on hook $name"
+  }
+  dict set spares $chosen free 0
+  set buffer [dict get $spares $chosen inst]
+  $buffer setDoNotTouch 0
+  set output [new_net revb.hook_[string map {[ _ ] {}} $name]]
+  move [$buffer findITerm A] $net
+  move [$buffer findITerm X] $output
+  foreach iterm $pins {
+    move $iterm $output
+  }
+  puts [format "fix_map: hook %s (%s) gives its %d patch pins to %s, %.1f um from their centre" $name \
+    [$net getName] [llength $pins] $chosen [expr { $chosen_gap / [$block getDbUnitsPerMicron] }]]
+  incr hook_buffers
+}
+
 # electrical limits on every net touched
 foreach net $changed {
   if { [loads $net] > 8 } {
