@@ -105,9 +105,11 @@ proc nearest { iterm candidates } {
   return [list $best $best_gap]
 }
 
-# the nearest candidate within reach, or else the free spare of that kind in
+# The nearest candidate within reach, or else the free spare of that kind in
 # the gate's own island, which is there for the island's cells however far
-# the island spreads; an empty name where neither is free
+# the island spreads. A gate of the base has no island, so it takes the
+# nearest free diode at any distance, and the next round's check judges it.
+# An empty name where none is free.
 proc reachable { iterm candidates suffix } {
   lassign [nearest $iterm $candidates] best distance
   if { $best != "" && $distance <= $::reach } {
@@ -118,6 +120,8 @@ proc reachable { iterm candidates suffix } {
     if { $own != "NULL" && $own in $candidates } {
       return [list $own [gap $iterm $own]]
     }
+  } elseif { $suffix == "diode" && $best != "" } {
+    return [list $best $distance]
   }
   return [list "" 0]
 }
