@@ -107,9 +107,9 @@ proc nearest { iterm candidates } {
 
 # The nearest candidate within reach, or else the free spare of that kind in
 # the gate's own island, which is there for the island's cells however far
-# the island spreads. A gate of the base has no island, so it takes the
-# nearest free diode at any distance, and the next round's check judges it.
-# An empty name where none is free.
+# the island spreads. Where neither is free, a gate takes the nearest free
+# diode at any distance, and the next round's check judges it. An empty name
+# where none is free.
 proc reachable { iterm candidates suffix } {
   lassign [nearest $iterm $candidates] best distance
   if { $best != "" && $distance <= $::reach } {
@@ -120,7 +120,8 @@ proc reachable { iterm candidates suffix } {
     if { $own != "NULL" && $own in $candidates } {
       return [list $own [gap $iterm $own]]
     }
-  } elseif { $suffix == "diode" && $best != "" } {
+  }
+  if { $suffix == "diode" && $best != "" } {
     return [list $best $distance]
   }
   return [list "" 0]
