@@ -826,22 +826,26 @@ layer and cumulative ratio at fault, and takes the first of these remedies
 that applies:
 
 1. a free spare diode within 30 um of each gate at fault, or else the diode
-   of the gate's own island, or else the nearest free diode at any distance,
-   joins the net;
+   of the gate's own island, or for a gate of the base (which has no island)
+   the nearest free diode, joins the net;
 2. where two routing layers or more lie above the highest layer at fault,
    the net is routed again with its bottom layer one above it, so that below
    that layer the gate sees only its via stack (a layer range of its own for
    that net, every other net held);
 3. for a net already raised, or with fewer layers above, a free spare buf_4
    within 30 um of the gate, or else that of its own island, takes the gates
-   at fault and those within 30 um of it onto a net of its own.
+   at fault and those within 30 um of it onto a net of its own. Where that buffer's island has no free
+   diode left, the nearest buf_4 of an island whose diode is free takes the
+   gates instead, so that the next round can give the buffer's input that
+   diode.
 
 Each round of remedies is followed by a route and a new antenna check, for
 three rounds at most. The reach of 30 um keeps a diode's own wire short; a
 diode further away adds its wire to the same layer at fault. An island's own
 diode and buffer serve its cells at any distance, since they are there for
 them and an island's cells lie up to 72 um from its diode (run r18); the
-next round's check judges the result, also for a diode at any distance.
+next round's check judges the result, also for a base gate's diode at any
+distance.
 
 The stage ends with its own gate on the extracted result: worst setup and
 hold slack at or above zero, and no slew or capacitance violation, antenna

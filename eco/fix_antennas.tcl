@@ -107,9 +107,9 @@ proc nearest { iterm candidates } {
 
 # The nearest candidate within reach, or else the free spare of that kind in
 # the gate's own island, which is there for the island's cells however far
-# the island spreads. Where neither is free, a gate takes the nearest free
-# diode at any distance, and the next round's check judges it. An empty name
-# where none is free.
+# the island spreads. A gate of the base has no island, so it takes the
+# nearest free diode at any distance, and the next round's check judges it.
+# An empty name where none is free.
 proc reachable { iterm candidates suffix } {
   lassign [nearest $iterm $candidates] best distance
   if { $best != "" && $distance <= $::reach } {
@@ -120,11 +120,19 @@ proc reachable { iterm candidates suffix } {
     if { $own != "NULL" && $own in $candidates } {
       return [list $own [gap $iterm $own]]
     }
-  }
-  if { $suffix == "diode" && $best != "" } {
+  } elseif { $suffix == "diode" && $best != "" } {
     return [list $best $distance]
   }
   return [list "" 0]
+}
+
+# whether the diode of a spare's island is still free
+proc island_diode_free { inst } {
+  if { ![regexp {^(spare_.+)_[a-z]+[0-9]*$} [$inst getName] match island] } {
+    return 0
+  }
+  set diode [$::block findInst ${island}_diode]
+  return [expr { $diode != "NULL" && $diode in $::diodes }]
 }
 
 proc iterm_of { name } {
@@ -210,9 +218,21 @@ dict for {name pins} $faults {
     continue
   }
 
-  # remedy 3, a buffer beside the gates at fault
+  # Remedy 3, a buffer beside the gates at fault. The buffer's own input then
+  # carries the long wire, so where its island's diode is taken, the nearest
+  # buffer of an island whose diode is free takes the gates instead, and the
+  # next round can give its input that diode.
   set pin [lindex [dict keys $pins] 0]
   lassign [reachable [iterm_of $pin] $buffers buf] buffer distance
+  if { $buffer != "" && ![island_diode_free $buffer] } {
+    set candidates {}
+    foreach candidate $buffers {
+      if { [island_diode_free $candidate] } {
+        lappend candidates $candidate
+      }
+    }
+    lassign [nearest [iterm_of $pin] $candidates] buffer distance
+  }
   if { $buffer == "" || [$net getFirstOutput] == "NULL" } {
     dict for {pin layers} $pins {
       dict for {layer ratio} $layers {
