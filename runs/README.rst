@@ -261,3 +261,17 @@ own parasitics estimates.
      - 0
      - as r18
      - r18_release.rst
+   * - r20
+     - 607cbcc to bdf9924, clean clone moved forward (stages with unchanged
+       inputs taken from the same checkout)
+     - release 1.4: all four levels laid out again from the mended reset
+       crossings and signed off with --record, SIGNOFF PASS at each; faults of
+       scan stitching, the fix stage's mapping and antenna remedies and
+       cup_top_s's route gate mended on the way
+     - +0.180, +0.013, +0.018 and +0.047
+     - 0
+     - +0.068, +0.075, +0.076 and +0.053
+     - 0
+     - 0
+     - 544,687, 552,042, 552,042 and 543,331
+     - r20_release.rst
