@@ -209,9 +209,10 @@ cup_top_fix: the spares in use (red), over 15 islands.
 
 The --record runs count 29 to 30 checks, since the record check is not
 judged while it is written. cup_top_eco changed 12.34% of the frozen
-database's instances. The three levels whose plain runs ended passed them
-with every check and the record (30, 31 and 30 checks), with the same
-figures; cup_top_fix's plain run had not ended when this record was written.
+database's instances. Run again without --record on the same databases
+(make signoff-top, signoff-eco, signoff-s and signoff-fix), all four passed
+with every check and the record compared (SIGNOFF PASS, 30, 31, 30 and 31
+checks), with the same figures.
 cup_top_eco's setup slack is thin: +0.013 ns on vec_tvalid to
 vec_in.in_ready, an input path with the specification's 4.0 ns budget, where
 r18 read +0.133 ns; cup_top_fix follows it (+0.018 ns). The fix stage's own
