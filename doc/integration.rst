@@ -506,8 +506,10 @@ Reset rules
 
 Each domain has an active-low reset of its own. Each reset asserts
 asynchronously and is released through a two-flop synchroniser of its own
-domain, which scan_mode bypasses. The resets may overlap in any order. The
-interface document (section Resets) gives the full rules, and its section
+domain, which scan_mode bypasses. The resets may overlap in any order.
+clk_reg must run while rst_reg_n or rst_video_n is asserted, and clk_video
+while rst_video_n is asserted, since the state that the crossings copy takes
+each reset on clock edges of its own domain. The interface document (section Resets) gives the full rules, and its section
 Where requests meet gives the cases where a reset meets a transfer.
 
 .. list-table:: Resets
@@ -525,10 +527,12 @@ Where requests meet gives the cases where a reset meets a transfer.
        carries on.
    * - rst_reg_n
      - 100 ns
-     - returns the register file to its reset values and holds reg_ack low.
-       The reset values reach the video side once the reset ends, and video
-       runs on its settings until then. The first request after the release
-       is sampled on the third clk_reg edge.
+     - drops reg_ack at once and returns the register file to its reset
+       values on the third clk_reg edge after the assertion (the fourth if its
+       synchroniser resolves late); until then a transfer of the earlier
+       values can still start. The reset values reach the video side once the
+       reset ends, and video runs on its settings until then. The first
+       request after the release is sampled on the third clk_reg edge.
    * - rst_fab_n
      - 30 ns
      - clears both bus stages, so fsw_out reads zero until new data has

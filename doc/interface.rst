@@ -247,9 +247,10 @@ one cycle after it is sampled, whether or not video runs or the video domain is
 in reset. Reads of an unmapped address return zero, and writes there are
 ignored. reg_ack stays low while rst_reg_n is asserted and until its
 synchroniser releases, and no request is sampled in that time. clk_reg may
-stop between accesses, but must run while rst_video_n is asserted, since the
-register side must see each video reset; video runs on its settings, and
-transfers and status copies complete when clk_reg runs again.
+stop between accesses, but must run while rst_reg_n or rst_video_n is
+asserted, since the register side must see each of these resets; video runs
+on its settings, and transfers and status copies complete when clk_reg runs
+again.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -372,9 +373,10 @@ first field start after a video reset. The holding registers of both
 crossings have no reset, so neither reset changes one under a transfer, and
 through a video reset the status holding register keeps the last copy made
 before it. What they copy (the register file, STATUS, FLAGGED, FIELDS and the
-requests) is reset on a clock edge of its own domain, one or two edges after
-the reset asserts, so a reset never changes it inside the capture window of
-the edge that loads a holding register. A register request that meets the
+requests) is reset on a clock edge of its own domain, the third after the
+reset asserts (the fourth if the synchroniser resolves late), so a reset never
+changes it inside the capture window of the edge that loads a holding
+register. A register request that meets the
 assertion of rst_reg_n is taken whole or not at all.
 
 Resets
@@ -397,10 +399,13 @@ Resets
        reset through a synchronised flag and sends the settings once it ends.
    * - rst_reg_n
      - 100 ns
-     - returns the register file to its reset values, drops reg_ack and
-       reg_rdata, and sends the reset values to the video side once the reset
-       ends. Video keeps running on its settings until they arrive, and applies
-       them between fields. Status read back restarts from the next copy.
+     - drops reg_ack and reg_rdata at once, returns the register file to its
+       reset values on the third clk_reg edge after the assertion (the fourth
+       if its synchroniser resolves late), and sends the reset values to the
+       video side once the reset ends. Until the file is reset, a transfer of
+       its earlier values can still start. Video keeps running on its settings
+       until the reset values arrive, and applies them between fields. Status
+       read back restarts from the next copy.
    * - rst_fab_n
      - 30 ns
      - clears both bus stages; fsw_out reads zero until new data has passed
@@ -408,8 +413,8 @@ Resets
 
 The lengths cover two cycles of the slowest clock that must see the reset
 (clk_reg at 20 ns for rst_video_n and rst_reg_n, clk_fab at 7.5 ns for
-rst_fab_n) plus the two synchroniser stages, with margin. Resets may overlap
-in any order.
+rst_fab_n) plus the two synchroniser stages, with margin. clk_video must run
+while rst_video_n is asserted. Resets may overlap in any order.
 
 Where requests meet
 -------------------
@@ -433,6 +438,11 @@ Where requests meet
        register side sends the latest values, and the readies wait for them
    * - register read of STATUS while the video domain is in reset
      - returns the last copy taken before the reset
+   * - register reset asserted while the register side is about to send
+     - a transfer copied on the first or second clk_reg edge after the
+       assertion carries the file's earlier values whole, and the video side
+       may take it and raise the readies while rst_reg_n is still asserted;
+       the reset values follow once the reset ends
    * - register reset after a clear write is sampled
      - if reg_ack was given, the clear acts exactly once; if the reset
        removed the acknowledge, the clear may or may not act

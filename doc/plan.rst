@@ -435,8 +435,9 @@ The three clocks are asynchronous. Only these signals cross:
 Each reset asserts asynchronously and is released through a two-flop
 synchroniser of its own domain, which scan_mode bypasses. A second two-flop
 synchroniser without reset, on the same reset input, gives a copy (srst) that
-asserts one or two edges after the reset and releases within one edge of the
-first, both on clock edges. The state
+asserts on the second clock edge after the reset (the third if its first
+stage resolves late) and releases within one edge of the first, both on clock
+edges. The state
 that a holding register copies takes only this copy: the register file,
 config_request and config_dirty on the register side, and STATUS, FLAGGED,
 FIELDS, the status request and the up flag on the video side. A reset then

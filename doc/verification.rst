@@ -44,8 +44,8 @@ Runs
      - register and bus resets in mid-traffic, an access in the first cycle
        after a register reset, and the clear test below
    * - test=reset_min
-     - each reset at its minimum length from random points of traffic, and
-       resets swept across a transfer
+     - each reset at its minimum length from random points of traffic,
+       resets swept across a transfer, and the reset overlap test below
    * - test=malformed
      - parity, framing and field-number faults
    * - test=seeded +seed=11
@@ -104,6 +104,46 @@ and FIELDS must read the values that the model clears on the sampled write.
 On the RTL before commit 61619f9 the test fails in both revisions, after the
 resets at 0 and 3 ns and behind the transfer; from that commit on it passes.
 
+Reset overlap test
+------------------
+
+The test closes test=reset_min and uses fields of 16 pairs and 4 lines in
+4:2:0 with THRESHOLD and BLEND away from their reset values. In two steps a
+field runs, a 100 ns video reset cuts it once its inputs are all in (first
+step) or comes between fields (second step), and the next field is offered at
+once. rst_reg_n is then asserted for 100 ns, half a clk_reg period after the
+first clk_reg edge that follows the third clk_video edge after the video
+reset's release. By the interface document (sections Configuration crossing
+and Resets) the register side then sees the video domain up on the first
+clk_reg edge after the assertion and copies the file on the second, before
+the file is reset on the third, so a transfer of the written settings leaves
+inside the register reset. The run fails unless all three readies rise and
+the offered field starts before rst_reg_n is released, and that field is
+checked pair by pair against the written settings. GEOMETRY alone is written
+after the release, and the next field must run on the reset values of
+CONTROL, THRESHOLD and BLEND.
+
+In Verilator runs of the RTL (seeds 1, 2 and 3 in revision A, 1 and 4 in
+revision B, outside CI) the readies rose and the field was taken 70.1 to
+78.7 ns after the assertion, and every run passed. On a copy of revision A
+with tests/cases/crossing_bad/reva.patch applied (cup_regs before commit
+725a157), the same run failed with "the readies did not rise inside the
+register reset", since that file is reset at the assertion. That run was
+made once by hand and is not in CI.
+
+Clocks during a reset
+---------------------
+
+The interface document requires clk_reg to run while rst_reg_n or
+rst_video_n is asserted, and clk_video while rst_video_n is asserted, since
+what the crossings copy takes each reset only on edges of its own clock. No
+test stops a clock inside a reset. A reset while its clock is stopped does
+not reach that state: a register reset with clk_reg stopped leaves CONTROL and
+the other settings as written and sends no reset values, and a video reset
+with clk_video stopped leaves FIELDS as it was and the readies low until the
+next register write, since the up flag never falls. Release 1.3 reset the
+same state at the assertion and served both cases; release 1.4 does not.
+
 Reset crossing tests
 --------------------
 
@@ -148,11 +188,28 @@ each fails on its first scenario check.
        of STATUS, FLAGGED and FIELDS; reads during the reset must return the
        values read before it
 
+The top also judges every reset that is still asserted on its third clock
+edge, the one at start-up among them. The register file must keep its value at
+the assertion of rst_reg_n and through the second clk_reg edge after it
+(a write taken before the assertion lands on the first), and hold its reset
+values after the third. STATUS, FLAGGED and FIELDS must keep their value at the
+assertion of rst_video_n, must not read all zero after the second clk_video
+edge when they did not before and no clear was taken on the three edges
+before the assertion, and must read zero after the third. Synchronisers do
+not resolve late in this simulation, so the fourth edge that the interface
+document allows is not exercised. A case whose log has no judged reset of
+either domain fails.
+
 tests/crossing/run.sh builds the top with Verilator for both revisions and
 runs the four cases (test=reset_other for the first). With ``--bad`` it first
 applies tests/cases/crossing_bad, which returns cup_regs to its form before
-commit 725a157, and every case must fail.
-CI runs both. With every bit of the mix given its value before the edge, the
+commit 725a157, and every case must fail. It also builds revision A with
+tests/cases/crossing_bad/early.patch, a clocked reset of one flop, which
+resets the file and the status on the second edge: held_request,
+hold_settings and hold_status must then fail on the top's reset check, and
+late_up passes, since its only register reset is the one at start-up, from
+values that the simulator sets at random, and its video reset meets a status
+of zero. CI runs both. With every bit of the mix given its value before the edge, the
 unmended cup_regs passes test=hold_settings and test=hold_status, so their
 failures there come from the forced outcome alone (its file and STATUS change
 at the assertion, the mended ones do not). The top does not model a clock
@@ -180,6 +237,13 @@ gate's latch caught by an enable that falls at a reset.
      - FIELDS read 2, expected 3, and FLAGGED 8, expected 0x0d, during the
        video reset
      - passes
+
+In the --bad runs the top's reset check fails as well: the register file
+changes at the assertion of rst_reg_n in held_request and hold_settings, and
+STATUS, FLAGGED and FIELDS at the assertion of rst_video_n in hold_status.
+With early.patch, the file changes on the second clk_reg edge of a register
+reset (held_request, hold_settings) and the status reads zero after the
+second clk_video edge of the video reset (hold_status).
 
 Hand-made mutants
 -----------------
@@ -282,8 +346,7 @@ Equivalent mutants
 The four missing resets change no output. The proofs below are by hand and
 are not checked by a tool.
 
-regs.pending_mode without reset (revision B), regs.pending without reset
-(revision A)
+regs.pending_mode without reset (revision B), regs.pending without reset (revision A)
   The pending copy loads only on an edge with config_take. config_valid is
   cleared by the same reset and is set only on an edge with config_take, on
   which the pending copy is loaded from the holding register, in both
@@ -297,8 +360,7 @@ regs.pending_mode without reset (revision B), regs.pending without reset
   a field start. On the start edge the active copy loads the (equal) pending
   copy, and it holds while the field runs and while any of its pairs is in
   flight (settings_load is low), so every valid pair sees equal settings.
-field_ctrl.detect_mode without reset (revision B), field_ctrl active settings
-without reset (revision A)
+field_ctrl.detect_mode without reset (revision B), field_ctrl active settings without reset (revision A)
   After rst_n is released, field_active and in_flight are zero, so
   settings_load is high and the first clk_video edge loads the active copy
   from the pending copy, equal in both designs. The copies differ only from

@@ -2033,6 +2033,83 @@ module cup_tb;
       offset += 9.7;
     end
     check_status("after the sweeps");
+    run_reset_overlap();
+  endtask
+
+  // A register reset asserted just before the register side sees the video
+  // domain up again after a video reset. The register side sees it up on the
+  // first clk_reg edge after the assertion and copies the file on the second,
+  // before the clocked reset returns the file to its reset values on the
+  // third, so a transfer of the written values leaves inside the register
+  // reset. The video side must take it whole: the readies rise while
+  // rst_reg_n is still asserted, and the field offered then starts and runs
+  // on the written settings. The reset values follow once the reset ends; the next
+  // field runs on them, with the geometry written after the reset.
+  task automatic run_reset_overlap();
+    settings_t s;
+    settings_t reset_values;
+    field_track a;
+    field_track b;
+    field_track c;
+    bit rose_inside;
+    real asserted;
+    real rose;
+    s = make_settings(FORMAT_420, 16, 4, 700, 5, 40);
+    apply_settings(s);
+    settle();
+    reset_values = decode_settings(RESET_CONTROL, RESET_GEOMETRY, RESET_THRESHOLD, RESET_BLEND);
+    reset_values.width = 16;
+    reset_values.lines = 4;
+
+    for (int step = 0; step < 2; step++) begin
+      a = make_field(next_parity(), s, 85);
+      queue_field(a, 1);
+      // step 0 cuts a field whose last beats are in, step 1 comes between
+      // fields, so that the next field's first beats wait at the inputs
+      if (step == 0) while (!a.inputs_done() && !a.finished()) @(posedge clk_video);
+      else wait_done(a);
+      video_reset(100.0);
+      b = make_field(next_parity(), s, 85);
+      b.crossing = 1;
+      b.late_write = 1;
+      queue_field(b, 1);
+
+      // The up flag rises on the third clk_video edge after the release, and
+      // the register side's synchroniser takes it on the next two clk_reg
+      // edges. rst_reg_n is asserted half a clk_reg period after the first.
+      repeat (3) @(posedge clk_video);
+      @(posedge clk_reg);
+      #(REG_PERIOD / 2.0);
+      asserted = $realtime;
+      rst_reg_n = 0;
+      rose_inside = 0;
+      while ($realtime < asserted + 100.0) begin
+        @(posedge clk_video);
+        if (!rose_inside && cur_tready === 1'b1 && prv_tready === 1'b1 && vec_tready === 1'b1) begin
+          rose_inside = 1;
+          rose = $realtime;
+        end
+      end
+      off_edge();
+      rst_reg_n = 1;
+      if (!rose_inside) fail("scenario: the readies did not rise inside the register reset");
+      if (!b.started || b.accept_time > asserted + 100.0)
+        fail("scenario: the field offered in the register reset did not start inside it");
+
+      c = make_field(next_parity(), reset_values, 85);
+      queue_field(c, 0);
+      $display("reset overlap %0d: fields %0d %0d %0d; rst_reg_n asserted at %0.3f ns, readies up %0.1f ns and field %0d taken %0.1f ns after it",
+               step, a.field.id, b.field.id, c.field.id, asserted, rose - asserted, b.field.id, b.accept_time - asserted);
+      reg_write(ADDR_GEOMETRY, encode_geometry(reset_values));
+      settle();
+      c.gate = 1;
+      wait_done(b);
+      wait_done(c);
+      if (b.cut || b.skipped) fail("scenario: the field offered in the register reset did not run");
+      apply_settings(s);
+      settle();
+    end
+    check_status("after register resets that meet the first transfer after a video reset");
   endtask
 
   // The up flag's synchroniser resolves one clk_reg edge late after a video
