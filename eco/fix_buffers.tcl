@@ -10,7 +10,8 @@ foreach line [split [read $channel] \n] {
   if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match inst_name pin_name] } {
     continue
   }
-  set inst [$block findInst $inst_name]
+  # the report prints names without the database's escapes
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   if { $inst == "NULL" } {
     error "fix_buffers: no instance $inst_name"
   }

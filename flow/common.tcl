@@ -132,13 +132,18 @@ proc buffer_loads { master net name loads x y } {
   return $buffer
 }
 
-# drivers over a fraction of their slew or capacitance limit, by net
+# drivers over a fraction of their slew or capacitance limit, by net. A
+# macro input over its own limit (the SRAM's data and address pins allow less
+# slew than the cells) is also kept in macro_loads_over, by net, so that its
+# buffer can go beside the macro rather than beside the driver.
 proc drivers_over { fraction } {
+  global macro_loads_over
   set block [ord::get_db_block]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4
   set checks [sta::redirect_string_end]
   set drivers [dict create]
+  set macro_loads_over [dict create]
   foreach line [split $checks \n] {
     if { [regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line match inst_name pin_name limit value] \
            && $value > $fraction * $limit } {
@@ -146,15 +151,19 @@ proc drivers_over { fraction } {
       if { $inst == "NULL" } {
         error "$::stage: no instance $inst_name in the database"
       }
-      set net [[$inst findITerm $pin_name] getNet]
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
       dict set drivers [$net getName] [$net getFirstOutput]
+      if { [[$inst getMaster] isBlock] && [$iterm isInputSignal] } {
+        dict lappend macro_loads_over [$net getName] $iterm
+      }
     }
   }
   return $drivers
 }
 
 proc buffer_drivers { drivers } {
-  global block buffer_master electrical_fixes summary
+  global block buffer_master electrical_fixes summary macro_loads_over
   set added {}
   dict for {net_name driver} $drivers {
     if { $driver == "NULL" } {
@@ -162,10 +171,33 @@ proc buffer_drivers { drivers } {
       continue
     }
     set net [$block findNet $net_name]
-    set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
-    set buffer [buffer_loads $buffer_master $net electrical_$electrical_fixes $loads {*}[[$driver getInst] getLocation]]
+    if { [info exists macro_loads_over] && [dict exists $macro_loads_over $net_name] } {
+      # the macro pins over their limit take a buffer of their own at their
+      # mean position, which legalisation moves out of the macro's halo
+      # in the report's order, each pin once
+      set loads {}
+      foreach load [dict get $macro_loads_over $net_name] {
+        if { $load ni $loads } {
+          lappend loads $load
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set place [list [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]]
+      set where "beside [[[lindex $loads 0] getInst] getName]"
+    } else {
+      set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+      set place [[$driver getInst] getLocation]
+      set where "beside its driver"
+    }
+    set buffer [buffer_loads $buffer_master $net electrical_$electrical_fixes $loads {*}$place]
     [[$buffer findITerm X] getNet] setSigType [$net getSigType]
-    puts $summary "electrical: [llength $loads] loads of $net_name behind electrical_$electrical_fixes"
+    puts $summary "electrical: [llength $loads] loads of $net_name behind electrical_$electrical_fixes, $where"
     lappend added $buffer
     incr electrical_fixes
   }

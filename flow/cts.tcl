@@ -377,7 +377,9 @@ foreach entry $macro_pins {
 }
 set macros {}
 dict for {side members} $columns {
-  set members [lsort -unique $members]
+  # by name: a list of database handles sorts by their addresses, which
+  # differ from run to run, and the order decides the buffers' creation order
+  set members [lmap name [lsort -unique [lmap inst $members { $inst getName }]] { $block findInst $name }]
   set pins {}
   foreach inst $members {
     set xs {}
