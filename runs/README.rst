@@ -275,3 +275,27 @@ own parasitics estimates.
      - 0
      - 544,687, 552,042, 552,042 and 543,331
      - r20_release.rst
+   * - r21
+     - 1abbc18, clean clone, empty folder, one make signoff
+     - release 1.4 built again: cup_top and cup_top_s SIGNOFF PASS, cup_top_eco
+       SIGNOFF FAIL (one macro pin over its slew limit), cup_top_fix not signed
+       off (the fix stage stopped on an escaped name); cup_top's tree differed
+       from r20's through the macros' handle order
+     - +0.212, +0.045, not run and +0.047
+     - 0
+     - +0.071, +0.078, not run and +0.053
+     - 0
+     - 0
+     - 544,687, 552,057, not run and 543,331
+     - r21_release.rst
+   * - r22
+     - fbd5716, clean clone, empty folder, one make signoff
+     - release 1.4.1: the three flow faults of r21 mended; new layouts at all
+       four levels, SIGNOFF PASS at each with the record compared; make handoff passed (17 items at each level)
+     - +0.176, +0.058, +0.045 and +0.025
+     - 0
+     - +0.068, +0.073, +0.074 and +0.063
+     - 0
+     - 0
+     - 544,687, 552,035, 552,035 and 543,398
+     - r22_release.rst
